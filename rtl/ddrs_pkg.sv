@@ -39,4 +39,10 @@ package ddrs_pkg;
     return 8 * taps + 12;
   endfunction
 
+  // cycles from input slot 0 to output sample bank_delay: slot logic 1,
+  // slots 0 to 3 take 6, analysis 21, subband path 20, synthesis 16 taps + 54
+  function automatic int block_latency(input int taps);
+    return 16 * taps + 104;
+  endfunction
+
 endpackage

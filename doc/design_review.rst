@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it, and a second time later from the plan and the
+requirements alone. Each row gives the failing case that was shown, its
+severity, the fix now in the specification or the reason for none, and the test
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In an evenly stacked bank subband 4 sits on 250 MHz, which is also
+       -250 MHz. A tone at 218.75 MHz with tau = 10.125 is split between two
+       subbands rotated with centres four cycles per sample apart, and the
+       shares cancel; with a moving delay the null sweeps over 200 to 250 MHz.
+     - high
+     - Oddly stacked bank (input rotated by -fs/16, output by +fs/16), and the
+       rotator uses the physical centre (k + 1/2)/2 or (k - 8 + 1/2)/2.
+     - bench run ``band_edge``; model test of the response near the band edge
+   * - R2
+     - With 8 branches and decimation by 4 the transform output carries
+       (-1)^(km). At tau = 0.5 a subband-centre tone changes sign every frame
+       and the phase-32 Lagrange taps cancel it. A zero-delay test cannot show
+       it.
+     - high
+     - Branch order circularly shifted by 4 in odd frames, undone in synthesis
+       by its own frame count.
+     - bench run ``half_sample``; model test
+   * - R3
+     - Reset cannot clear the SRAMs. A large delay applied soon after reset, or
+       any epoch after a core reset in mid-traffic, reads words never written.
+     - high
+     - One written-word count since the core reset, saturating at 256; older
+       window samples read as zero in the RTL and the model.
+     - bench run ``reset_core``, and the same run in gate simulation from
+       random and all-ones starts
+   * - R4
+     - With bready registered, the slave reloads bvalid before it sees the
+       handshake, so one write gets two B responses (reads likewise).
+     - high
+     - bready and rready enter the handshake directly; every other port is
+       registered.
+     - bench run ``axil_handshake`` and the bench's protocol assertions
+   * - R5
+     - An epoch between the two words of a delay applies 255.25 for
+       255.75; an AXI4-Lite reset alone followed by an epoch loads zeros.
+     - medium
+     - ``COMMIT`` bit; an epoch copies only while it is set, and the copy and
+       the AXI4-Lite reset clear it.
+     - bench run ``commit_epoch``
+   * - R6
+     - With a 4-sample window, the word being assembled and the word that the
+       next write overwrites, integer delays above about 506 read overwritten
+       samples. An epoch load of 511.0 is not caught by saturation on advance.
+     - medium
+     - Usable maximum 505 + (2^32 - 1)/2^32 subband samples, applied on load
+       and on advance.
+     - bench run ``delay_limits``; model test
+   * - R7
+     - In shift mode ``scan_en`` = 1 is also the clock gates' test enable;
+       OpenSTA passes no edge through such an ICG, so the flow would leave the
+       gated registers unclocked and their shift paths without hold repair.
+     - medium
+     - The flow's SDC leaves ``scan_en`` free; only the sign-off modes set it.
+     - sign-off shift mode hold at FF; scan shift simulation
+   * - R8
+     - The fakeram Liberty gives each SRAM about 2.8 mW; a locked 3.0 mW extra
+       would count it twice.
+     - medium
+     - ``power.macro_mw`` is set by the project to bring each SRAM to 3 mW in
+       total.
+     - sign-off power and IR-drop checks
+   * - R9
+     - Four macros are 66.9 um, more than a third of a 198 um core, and a clock
+       pin at the south centre would sit behind 44 um of macro.
+     - medium
+     - Rows centred in x, about 97 um wide, with a 10 um gap in the south row
+       for the clock and the epoch.
+     - floorplan script and the project's floorplan check
+   * - R10
+     - The locked size limit of 104,000 cells lets the size check pass up to
+       156,000 cells against about 52,000 required.
+     - medium
+     - Not adopted: the count moves with synthesis settings at equal area. Size
+       is held by the taps parameter and by the outline at 53% utilization.
+     - first synthesis count and placed utilization in the run records
+   * - S1
+     - The same M7 obstructions in the LEF abstract would show the reserved
+       tracks as occupied to the top, and the block's own tracks as free, so no
+       sample-distribution bus could cross.
+     - high
+     - The reserved-track obstructions serve only the block's routing. The LEF
+       abstract leaves the reserved tracks open over the whole block and
+       obstructs the other M7 tracks.
+     - not built yet: the abstract is written with the hand-off views
+   * - S2
+     - Software commits set A, then starts set B before the epoch; the epoch
+       applies B's first delays with A's others.
+     - high
+     - Shadow writes are refused with SLVERR while ``COMMIT`` is set.
+     - bench run ``commit_epoch``
+   * - S3
+     - The two clock ports arrive on separate branches of the chip tree; 30 ps
+       of skew between them fails crossing hold that the block signed off with
+       the 10 ps hold uncertainty alone.
+     - medium
+     - A skew budget between the clock ports is stated in the integration notes
+       and added to the uncertainty between ``clk`` and ``axil_clk`` in both
+       directions.
+     - sign-off timing of both modes
+   * - S4
+     - Power vias from M8 down to the M5 and M6 straps need M7 pads; a pad of a
+       full strap crossing covers a reserved M7 track or breaks its spacing.
+     - medium
+     - M7 pads of the power stacks are limited to unreserved tracks.
+     - the project's floorplan check of the reserved tracks
