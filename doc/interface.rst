@@ -253,6 +253,81 @@ Shadow set, commit and epoch
 5. An epoch during the core reset is ignored. An epoch during an AXI4-Lite
    reset finds ``COMMIT`` clear and copies nothing.
 
+Cycle rules
+-----------
+
+Cycles below are counted in ``clk`` cycles; edge e is the rising edge at which
+a port register samples an input, and cycle e is the cycle after it.
+``axil_clk`` edges fall on every second ``clk`` edge.
+
+.. list-table:: Stream and epoch
+   :header-rows: 1
+
+   * - Event
+     - Rule
+   * - Lock
+     - The first ``s_axis_tvalid`` sampled high at an edge at which ``rst_n``
+       is also sampled high is input slot 0, and ``LOCKED`` is set. This
+       includes the first edge after the reset is released.
+   * - Slots
+     - Slot n is the edge 2n after slot 0. A slot without a valid carries a
+       zero sample.
+   * - Odd valid
+     - A valid sampled between two slots is dropped and sets ``ODD_DROP`` at
+       the next ``axil_clk`` edge two or three cycles later.
+   * - Reset
+     - ``s_axis_tvalid`` and ``epoch`` sampled while ``rst_n`` is sampled low
+       are ignored. ``m_axis_tvalid`` falls within three cycles after
+       ``rst_n`` is sampled low.
+   * - Latency
+     - Output sample DB, the first valid output, is sampled by the receiver
+       16T + 104 edges after the edge that sampled input slot 0 (200 at
+       T = 6, 168 at T = 4).
+   * - Epoch
+     - An epoch sampled at edge e is decided at the first frame boundary in a
+       cycle f > e. The frame boundary is the cycle ``frame_mark``, which lies
+       3 cycles before the delay accumulator step of subband 0 of a frame, and
+       ACC_OFFSET = 33 cycles after the edge of slot 0 for frame 0. An epoch
+       sampled at edge f itself waits for the next boundary, f + 8.
+   * - Copy
+     - At boundary f the copy takes place if ``COMMIT`` has been set at an
+       ``axil_clk`` edge at or before edge f, and the new set governs the frame
+       whose accumulator step follows 3 cycles later. The copy clears
+       ``COMMIT`` and sets ``APPLIED`` at the ``axil_clk`` edge f + 2 or f + 3.
+       A write of 1 to ``COMMIT`` landing at that edge loses to the clear.
+       Shadow writes that land at or before that edge are refused; later ones
+       are accepted.
+
+.. list-table:: AXI4-Lite slave
+   :header-rows: 1
+
+   * - Event
+     - Rule
+   * - Write handshake
+     - The slave waits until both AWVALID and WVALID have been seen and then
+       asserts AWREADY and WREADY together for one ``axil_clk`` cycle, two
+       cycles after the later valid was first presented.
+   * - Write
+     - The register changes, and BVALID is asserted, two ``axil_clk`` cycles
+       after the handshake. BVALID is held until BREADY.
+   * - Read
+     - ARREADY is asserted two ``axil_clk`` cycles after ARVALID is presented,
+       and RVALID with RDATA two cycles after the handshake. RDATA holds the
+       register state of the cycle after the handshake, so a write whose
+       handshake is in the same cycle returns the old value and one a cycle
+       earlier returns the new value.
+   * - One at a time
+     - No ready is asserted while BVALID or RVALID is high, so one request never
+       gets two responses.
+   * - AXI4-Lite reset
+     - If ``axil_rst_n`` is sampled low at edge e, the slave, the shadow set,
+       ``COMMIT``, ``ODD_DROP`` and ``APPLIED`` are cleared at edge e + 1, and
+       every ready and valid output is low from then until two cycles after a
+       request is presented after the reset.
+
+``LOCKED`` follows the core reset. ``ODD_DROP`` and ``APPLIED`` are kept by a
+core reset and cleared by an AXI4-Lite reset.
+
 Simultaneous requests
 ---------------------
 

@@ -423,7 +423,7 @@ def simulate(taps, stimulus, transactions, timing, events=None, output_margin=16
     if events is None:
         events = []
     length = len(stimulus["tvalid"])
-    registers = RegisterFile(taps, timing.LATENCY)
+    registers = RegisterFile(taps, timing.latency(taps))
     segments = []
     segment = None
     epochs = []
@@ -512,7 +512,7 @@ def simulate(taps, stimulus, transactions, timing, events=None, output_margin=16
 
     for segment in segments:
         stop = length if segment.end is None else min(length, segment.end + output_margin)
-        first = segment.lock + timing.LATENCY
+        first = segment.lock + timing.latency(taps)
         count = max(0, (stop - 1 - first) // 2 + 1)
         segment.outputs = run_segment(taps, segment.samples, segment.applies, count)
         segment.output_cycles = [first + 2 * j for j in range(count)]

@@ -9,7 +9,7 @@ import numpy as np
 import ddrs_model as model
 import timing
 
-TAPS = 6
+TAPS = 4
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 RATE_MAX = (1 << 17) - 1
 RATE_MIN = -(1 << 17)
@@ -211,7 +211,7 @@ class Run:
                 expected.append(model.pack_sample(sample) | (j == 0) << 24)
         write_hex(os.path.join(folder, "expected.hex"), expected, 8)
 
-        meta = [self.length, len(lines), len(expected), int(self.workload), timing.LATENCY]
+        meta = [self.length, len(lines), len(expected), int(self.workload), timing.latency(TAPS)]
         write_hex(os.path.join(folder, "meta.hex"), meta, 8)
         return len(expected)
 

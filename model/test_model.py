@@ -306,7 +306,7 @@ def test_stream_throughput_and_latency():
         segments = model.simulate(TAPS, stimulus, [], timing)
         assert len(segments) == 1
         cycles = segments[0].output_cycles
-        assert cycles[0] - lock == timing.LATENCY
+        assert cycles[0] - lock == timing.latency(TAPS)
         assert np.all(np.diff(cycles) == 2)
         assert cycles[-1] >= length - 2
         assert len(segments[0].outputs) == len(cycles)

@@ -1,5 +1,7 @@
-# cycles from the input slot 0 to output sample DB
-LATENCY = 200
+def latency(taps):
+    """cycles from the input slot 0 to output sample DB"""
+    return 16 * taps + 104
+
 
 # cycles from the input slot 0 to the delay accumulator step of subband 0 of frame 0
 ACC_OFFSET = 33

@@ -1,7 +1,7 @@
 module ddrs
   import ddrs_pkg::*;
 #(
-  parameter int TAPS = 6
+  parameter int TAPS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
