@@ -75,7 +75,9 @@
       "+test=commit_epoch",
       "+test=delay_limits",
       "+test=cadence",
-      "+test=doppler"
+      "+test=doppler",
+      "+test=phase_edge",
+      "+test=full_scale"
     ]
   },
   "spec": "doc/specification.rst",

@@ -238,6 +238,11 @@ def tones(frequencies_mhz, count, amplitude, rng=None):
     return np.column_stack([np.round(total.real), np.round(total.imag)]).astype(int)
 
 
+def limited(signal):
+    """Each part driven to the rail with the sign of the signal."""
+    return np.where(signal >= 0, 2047, -2048)
+
+
 def random_set(rng, delay_max=505.0):
     return model.ParameterSet(
         [int(rng.integers(0, int(delay_max * 2 ** 32))) for _ in range(8)],
@@ -249,6 +254,33 @@ def random_set(rng, delay_max=505.0):
 
 def uniform_set(delay, rate=0, phase=0, carrier=0):
     return model.ParameterSet([model.delay_word(delay)] * 8, [rate] * 8, [phase] * 8, carrier)
+
+
+def sensitive_angle(rng, parity):
+    """theta18 of the given parity whose next value changes both sine and cosine."""
+    while True:
+        angle = int(rng.integers(0, 1 << 17)) * 2 + parity
+        here = model.sine_cosine(angle)
+        there = model.sine_cosine((angle + 1) % (1 << 18))
+        if here[0] != there[0] and here[1] != there[1]:
+            return angle
+
+
+def edge_set(rng, places):
+    """Static set that puts the exact phase sum P of subband k at places[k] = (offset, parity)
+    from the rounding step after an angle of that parity."""
+    carrier = int(rng.integers(0, 1 << 31)) * 2 + 1
+    delays = []
+    phases = []
+    for k, (offset, parity) in enumerate(places):
+        # an odd carrier makes the factor odd, so the delay can give P any low 22 bits
+        factor = -(carrier + model.subband_number(k) * (1 << 20))
+        low = offset % (1 << 22) * pow(factor, -1, 1 << 22) % (1 << 22)
+        delay = int(rng.integers(1 << 10, 24 << 10)) << 22 | low
+        target = (sensitive_angle(rng, parity) << 36) + (1 << 35) + offset
+        phases.append((target - factor * delay) % model.PHASE_MODULUS >> 22)
+        delays.append(delay)
+    return model.ParameterSet(delays, [0] * 8, phases, carrier)
 
 
 def next_mark(lock, t):
@@ -363,6 +395,13 @@ def run_reset_core():
     run.epoch(release + 40)
     run.read(release + 601, model.ADDRESS_CONTROL)
     run.read(release + 701, model.ADDRESS_STATUS)
+
+    # core resets of one to three cycles, in every cycle of the frame after lock
+    t = 9400 - (9400 - release) % 8
+    for j, cycles in enumerate((1, 1, 1, 1, 2, 1, 1, 1, 3, 1)):
+        run.core_reset(t, cycles)
+        relock = t + cycles + (t + cycles - release) % 2
+        t = relock + 232 + (j + 1) % 8
     return run
 
 
@@ -422,11 +461,16 @@ def run_axil_handshake():
     run.read(t, subband_address(4, "delay_int"))
     t += SPACING
 
-    # read-only and unmapped addresses
-    for address in (model.ADDRESS_ID, model.ADDRESS_INFO, 0x014, 0x0FC, 0x180, 0xFFC):
+    # read-only and unmapped addresses, the last three one address bit away
+    # from a register of the subband block
+    aliases = (0x324, 0x548, 0x97C)
+    for address in (model.ADDRESS_ID, model.ADDRESS_INFO, 0x014, 0x0FC, 0x180, 0xFFC) + aliases:
         run.write(t, address, 0xFFFFFFFF)
         t += SPACING
         run.read(t, address)
+        t += SPACING
+    for address in aliases:
+        run.read(t, address & 0x1FF)
         t += SPACING
     run.read(t, 0x105)
     t += SPACING
@@ -547,7 +591,7 @@ def run_commit_epoch():
 
 
 def run_delay_limits():
-    run = Run("delay_limits", 10000, 8)
+    run = Run("delay_limits", 11700, 8)
     rng = run.rng
     top = model.TAU_MAX
     delays = [top, 511 << 32, 0, 3000, top - 200 * RATE_MAX, 300 << 32 | 1 << 31, 0, 510 << 32]
@@ -565,6 +609,17 @@ def run_delay_limits():
                                 [RATE_MAX, RATE_MIN, RATE_MIN, RATE_MAX, RATE_MIN, RATE_MIN, 0, RATE_MAX],
                                 [0] * 8, 0)
     t = run.write_set(t, second, fields=("delay_frac", "delay_int", "rate"), carrier=False)
+    t = run.commit(t)
+    run.epoch(t + 10)
+
+    # integer parts of 505 and 506 next to each other, then swapped
+    t = lock + 8500
+    near = [(505 + k % 2) << 32 | int(rng.integers(0, 0xFFFFFFFF)) for k in range(8)]
+    t = run.write_set(t, model.ParameterSet(near), fields=("delay_frac", "delay_int"), carrier=False)
+    t = run.commit(t)
+    run.epoch(t + 10)
+    swapped = model.ParameterSet([delay ^ 3 << 32 for delay in near])
+    t = run.write_set(t + 60, swapped, fields=("delay_int",), carrier=False)
     t = run.commit(t)
     run.epoch(t + 10)
     return run
@@ -618,8 +673,58 @@ def run_doppler():
     return run
 
 
+def run_phase_edge():
+    run = Run("phase_edge", 8300, 11)
+    rng = run.rng
+    lock = 19
+    run.stream(lock, run.length, wideband(rng, run.length, 700))
+
+    # one below and one above the step, exact ties after an even and an odd
+    # angle, and a tie with one more bit j set
+    below = [(-1, 1)] * 10
+    above = [(1, 0)] * 9
+    ties = [(0, 0), (0, 1)]
+    sticky = [(1 << j, 0) for j in range(35)]
+    places = below[:8] + above[:8] + sticky + ties + below[8:] + above[8:]
+    t = 20
+    for first in range(0, len(places), 8):
+        t = run.write_set(t, edge_set(rng, places[first:first + 8]),
+                          fields=("delay_frac", "delay_int", "phase"), spacing=40)
+        t = run.commit(t)
+        run.epoch(t + 10)
+        t += 60
+    return run
+
+
+def run_full_scale():
+    run = Run("full_scale", 8000, 12)
+    rng = run.rng
+    lock = 21
+    switch = 3600
+    doppler = model.ParameterSet(rates=[RATE_MAX, RATE_MIN] * 4, carrier=model.carrier_word(33.4e9))
+    t = run.write_set(20, doppler, fields=("rate",))
+    t = run.commit(t)
+    run.epoch(t + 10)
+
+    # a limited tone off the centre of subband 0, then eight limited tones
+    # near the subband centres, which the subband phases align at the output
+    run.stream(lock, switch, limited(tones([32.0], switch, 1000)))
+    centres = [(k + 0.5) * 62.5 for k in range(4)] + [(k - 7.5) * 62.5 for k in range(4, 8)]
+    offsets = rng.uniform(-2, 2, 8)
+    starts = rng.uniform(0, 2 * np.pi, 8)
+    n = np.arange(run.length)
+    signal = sum(np.exp(1j * (2 * np.pi * (centres[k] + offsets[k]) / 500 * n + starts[k])) for k in range(8))
+    run.stream(switch + lock % 2, run.length, limited(np.column_stack([signal.real, signal.imag])))
+    aligned = model.ParameterSet(phases=[int((-starts[k] / (2 * np.pi)) % 1 * 2 ** 32) for k in range(8)])
+    t = run.write_set(t + 100, aligned, fields=("phase",), carrier=False)
+    t = run.commit(t)
+    run.epoch(switch)
+    return run
+
+
 RUNS = [run_workload, run_zero_delay, run_band_edge, run_half_sample, run_reset_core,
-        run_axil_handshake, run_commit_epoch, run_delay_limits, run_cadence, run_doppler]
+        run_axil_handshake, run_commit_epoch, run_delay_limits, run_cadence, run_doppler,
+        run_phase_edge, run_full_scale]
 
 
 def generate(root, names=(), report=print):

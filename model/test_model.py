@@ -1,4 +1,5 @@
 import numpy as np
+import pytest
 
 import ddrs_model as model
 import design_prototype
@@ -6,9 +7,11 @@ import gen_cases
 import gen_tables
 import timing
 
-TAPS = 6
 AMPLITUDE = 1500
 RATE_MAX = (1 << 17) - 1
+
+# the delivered value and the planned one
+TAP_COUNTS = pytest.mark.parametrize("taps", (4, 6))
 
 
 def to_complex(samples):
@@ -27,7 +30,7 @@ def error_db(actual, ideal):
     return 10 * np.log10(np.mean(np.abs(actual - ideal) ** 2) / np.mean(np.abs(ideal) ** 2))
 
 
-def run_tone(frequency_mhz, count, parameters, taps=TAPS):
+def run_tone(frequency_mhz, count, parameters, taps):
     samples = quantized(tone(frequency_mhz, count))
     return to_complex(model.run_segment(taps, samples, {0: parameters}, count))
 
@@ -137,10 +140,11 @@ def test_zero_delay_float():
         assert abs(error_db(out[:1200], x[:1200]) - design_prototype.figures(np.array(h))["error_db"]) < 3
 
 
-def test_subband_centre_gain():
+@TAP_COUNTS
+def test_subband_centre_gain(taps):
     for k in range(8):
         centre = (k + 0.5) * 62.5 if k < 4 else (k - 7.5) * 62.5
-        datapath = model.Datapath(TAPS)
+        datapath = model.Datapath(taps)
         samples = quantized(tone(centre, 800))
         for m in range(200):
             datapath.step(samples[4 * m:4 * m + 4])
@@ -150,26 +154,42 @@ def test_subband_centre_gain():
 
 # fractional delay
 
-def test_fractional_delay_accuracy():
+DELAY_CASES = (
+    (31.25, 10.125, -55),
+    (-156.25, 3.3, -55),
+    (93.75, 0.5, -55),
+    (10.0, 3.3, -22),
+    (-100.0, 7.7, -40),
+    (140.0, 1.6, -22),
+)
+
+# a listed miss at T = 4: its prototype stops only 40 dB (57 dB at T = 6), so
+# the share of a tone that leaks into the neighbouring subband raises the
+# error off the subband centres (-34.0 dB at -100 MHz, -52.3 dB for the
+# half-sample centres)
+WEAK_STOPBAND = pytest.mark.xfail(strict=True, reason="T = 4 prototype stopband of 40 dB")
+
+
+@pytest.mark.parametrize("taps", [pytest.param(4, marks=WEAK_STOPBAND), 6])
+def test_fractional_delay_accuracy(taps):
     count = 2400
-    delay = model.bank_delay(TAPS)
-    for frequency, tau, limit in ((31.25, 10.125, -55), (-156.25, 3.3, -55), (93.75, 0.5, -55),
-                                  (10.0, 3.3, -22), (-100.0, 7.7, -40), (140.0, 1.6, -22)):
-        out = run_tone(frequency, count, same_delay(tau))
+    delay = model.bank_delay(taps)
+    for frequency, tau, limits in DELAY_CASES:
+        out = run_tone(frequency, count, same_delay(tau), taps)
         n = np.arange(count)
         ideal = AMPLITUDE * np.exp(2j * np.pi * frequency / 500 * (n - 4 * tau))
-        settle = slice(4 * int(tau) + 4 * TAPS + 40, None)
-        assert error_db(out[settle], ideal[settle]) < limit, (frequency, tau)
+        settle = slice(4 * int(tau) + 4 * taps + 40, None)
+        assert error_db(out[settle], ideal[settle]) < limits, (frequency, tau)
         measured = -np.angle(np.sum(out[settle] * np.conj(tone(frequency, count)[settle])))
         expected = (2 * np.pi * frequency / 500 * 4 * tau) % (2 * np.pi)
         assert abs((measured - expected + np.pi) % (2 * np.pi) - np.pi) < 0.05, (frequency, tau)
-    assert delay == 8 * TAPS + 12
+    assert delay == 8 * taps + 12
 
 
-def moving_run(frequencies, start, frames, rate=RATE_MAX):
+def moving_run(frequencies, start, frames, taps, rate=RATE_MAX):
     count = 4 * frames
     signal = sum(tone(f, count, AMPLITUDE / len(frequencies)) for f in frequencies)
-    out = to_complex(model.run_segment(TAPS, quantized(signal), {0: same_delay(start, rate)}, count))
+    out = to_complex(model.run_segment(taps, quantized(signal), {0: same_delay(start, rate)}, count))
     frame = np.arange(count) / 4
     tau = start + rate / 2 ** 32 * frame
     ideal = sum(AMPLITUDE / len(frequencies) * np.exp(2j * np.pi * f / 500 * (np.arange(count) - 4 * tau))
@@ -177,42 +197,46 @@ def moving_run(frequencies, start, frames, rate=RATE_MAX):
     return out, ideal
 
 
-def test_seamless_moving_delay():
+@TAP_COUNTS
+def test_seamless_moving_delay(taps):
     crossovers = [-187.5, -125.0, -62.5, 0.0, 62.5, 125.0, 187.5]
     for frequency in crossovers:
-        out, ideal = moving_run([frequency], 10.99, 700)
+        out, ideal = moving_run([frequency], 10.99, 700, taps)
         settle = slice(200, None)
         gain = np.abs(out[settle]) / AMPLITUDE
         assert gain.min() > 0.85 and gain.max() < 1.05, frequency
         assert np.abs(np.angle(out[settle] / ideal[settle])).max() < 0.15, frequency
     broadband = [-230.0, -171.9, -118.8, -65.6, -12.5, 40.6, 93.8, 146.9, 200.0]
-    out, ideal = moving_run(broadband, 10.99, 700)
+    out, ideal = moving_run(broadband, 10.99, 700, taps)
     assert error_db(out[200:], ideal[200:]) < -18
 
 
-def test_r1_band_edge_moving_delay():
+@TAP_COUNTS
+def test_r1_band_edge_moving_delay(taps):
     for frequency in (-225.0, -218.75, -210.0, 200.0, 210.0, 218.75, 225.0):
-        out, ideal = moving_run([frequency], 10.12, 600)
+        out, ideal = moving_run([frequency], 10.12, 600, taps)
         settle = slice(200, None)
         assert np.abs(out[settle]).min() / AMPLITUDE > 0.9, frequency
         assert error_db(out[settle], ideal[settle]) < (-45 if abs(frequency) == 218.75 else -18), frequency
 
 
-def test_r1_band_edge_response():
+@TAP_COUNTS
+def test_r1_band_edge_response(taps):
     n = np.arange(900)
     for frequency in np.arange(195.0, 231.0, 5.0):
         for sign in (1, -1):
             for tau in (10.0, 10.0625, 10.125, 10.1875):
-                out = run_tone(sign * frequency, 900, same_delay(tau))
+                out = run_tone(sign * frequency, 900, same_delay(tau), taps)
                 ideal = AMPLITUDE * np.exp(2j * np.pi * sign * frequency / 500 * (n - 4 * tau))
                 gain = np.mean(out[300:] * np.conj(ideal[300:])) / AMPLITUDE ** 2
                 assert 0.92 < abs(gain) < 1.05 and abs(gain - 1) < 0.08, (sign * frequency, tau, gain)
 
 
-def test_r2_half_sample_centres():
+@pytest.mark.parametrize("taps", [pytest.param(4, marks=WEAK_STOPBAND), 6])
+def test_r2_half_sample_centres(taps):
     for k in range(8):
         centre = (k + 0.5) * 62.5 if k < 4 else (k - 7.5) * 62.5
-        out = run_tone(centre, 1200, same_delay(0.5))
+        out = run_tone(centre, 1200, same_delay(0.5), taps)
         n = np.arange(1200)
         ideal = AMPLITUDE * np.exp(2j * np.pi * centre / 500 * (n - 2))
         assert error_db(out[100:], ideal[100:]) < -55, k
@@ -220,14 +244,15 @@ def test_r2_half_sample_centres():
 
 # buffer limits
 
-def test_r3_zero_before_data():
+@TAP_COUNTS
+def test_r3_zero_before_data(taps):
     rng = np.random.default_rng(13)
     count = 1800
     samples = [(int(i), int(q)) for i, q in rng.integers(-AMPLITUDE, AMPLITUDE + 1, (count, 2))]
-    out = to_complex(model.run_segment(TAPS, samples, {0: same_delay(300.0)}, count))
-    assert np.all(out[:1200 - 8 * TAPS] == 0)
+    out = to_complex(model.run_segment(taps, samples, {0: same_delay(300.0)}, count))
+    assert np.all(out[:1200 - 8 * taps] == 0)
     reference = to_complex(samples)
-    assert error_db(out[1200 + 8 * TAPS:], reference[8 * TAPS:count - 1200]) < -65
+    assert error_db(out[1200 + 8 * taps:], reference[8 * taps:count - 1200]) < -65
 
 
 def tau_trace(parameters, frames, taps=4):
@@ -260,13 +285,14 @@ def test_r6_saturation():
 
 # Doppler
 
-def test_doppler_and_phase():
+@TAP_COUNTS
+def test_doppler_and_phase(taps):
     frames = 900
     count = 4 * frames
     frequency = 93.75
     carrier = 267 << 22
     parameters = same_delay(5.25, RATE_MAX, 1 << 30, carrier)
-    out = run_tone(frequency, count, parameters)
+    out = run_tone(frequency, count, parameters, taps)
     settle = slice(400, None)
     n = np.arange(count)[settle]
     phase = np.unwrap(np.angle(out[settle]))
@@ -277,7 +303,7 @@ def test_doppler_and_phase():
     assert abs(measured_mhz - (frequency - shift)) < 2e-3
     assert abs(shift - 1.0214) < 1e-3
 
-    static = run_tone(frequency, 1600, same_delay(5.25, 0, 1 << 30, carrier))
+    static = run_tone(frequency, 1600, same_delay(5.25, 0, 1 << 30, carrier), taps)
     m = np.arange(1600)
     ideal = AMPLITUDE * np.exp(2j * np.pi * (frequency / 500 * (m - 21) + 0.25 - 267 * 5.25))
     assert error_db(static[200:], ideal[200:]) < -55
@@ -299,14 +325,15 @@ def stream_stimulus(length, lock, gaps=(), odd=()):
     return stimulus
 
 
-def test_stream_throughput_and_latency():
+@TAP_COUNTS
+def test_stream_throughput_and_latency(taps):
     length = 1200
     for lock in (10, 11):
         stimulus = stream_stimulus(length, lock, gaps=(lock + 100, lock + 102), odd=(lock + 301,))
-        segments = model.simulate(TAPS, stimulus, [], timing)
+        segments = model.simulate(taps, stimulus, [], timing)
         assert len(segments) == 1
         cycles = segments[0].output_cycles
-        assert cycles[0] - lock == timing.latency(TAPS)
+        assert cycles[0] - lock == timing.latency(taps)
         assert np.all(np.diff(cycles) == 2)
         assert cycles[-1] >= length - 2
         assert len(segments[0].outputs) == len(cycles)
@@ -320,7 +347,8 @@ def register_read(present, address):
     return {"op": 2, "present": present, "address": address}
 
 
-def test_epoch_commit_rules():
+@TAP_COUNTS
+def test_epoch_commit_rules(taps):
     length = 1400
     lock = 20
     stimulus = stream_stimulus(length, lock)
@@ -339,7 +367,7 @@ def test_epoch_commit_rules():
     stimulus["epoch"][epoch_with_commit] = 1
     transactions.append(register_read((epoch_with_commit + 40) & ~1, 0x004))
     transactions.append(register_read((epoch_with_commit + 80) & ~1, 0x008))
-    segments = model.simulate(TAPS, stimulus, transactions, timing)
+    segments = model.simulate(taps, stimulus, transactions, timing)
     applies = segments[0].applies
     assert list(applies) == [60]
     assert applies[60].delays[0] == 7 << 32 and applies[60].carrier == 99

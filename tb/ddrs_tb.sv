@@ -293,8 +293,8 @@ module ddrs_tb;
         fail($sformatf("axil.hex line %0d has op 0 but does not follow a write and read together", i + 1));
       end
     end
-    if (int'(meta[1]) != line_count && int'(meta[1]) != line_count - pending) begin
-      fail($sformatf("axil.hex holds %0d lines (%0d transactions), meta.hex states %0d", line_count, line_count - pending, meta[1]));
+    if (int'(meta[1]) != line_count) begin
+      fail($sformatf("axil.hex holds %0d lines (%0d transactions), meta.hex states %0d lines", line_count, line_count - pending, meta[1]));
     end
     $display("run %s: %0d cycles, %0d AXI4-Lite lines, %0d expected samples, workload flag %0d", test_name, run_cycles, line_count,
              sample_count, workload);
@@ -394,9 +394,7 @@ module ddrs_tb;
     // outputs launched before the reset reached the output registers are
     // compared when the interrupted segment still has samples, else ignored
     tolerated = stream_state != UNJUDGED && t - core_reset_start < CORE_RESET_GRACE;
-    if (stream_state == UNJUDGED) begin
-      // no reset yet: the outputs carry the start state
-    end else if (tolerated) begin
+    if (tolerated) begin
       if (m_axis_tvalid && interrupted && sample_index < sample_count && !is_marker(sample_index)) begin
         compare_sample(t);
       end
@@ -592,15 +590,14 @@ module ddrs_tb;
       end
       if (s_axil_bvalid && !settled) begin
         outstanding = busy && need_b && !b_done && aw_done && w_done && aw_cycle <= t - 2 && w_cycle <= t - 2;
-        if (!outstanding) begin
-          if (previous_bvalid && !previous_bready) begin
-            // reported when it appeared
-          end else if (last_b_cycle >= 0 && t - last_b_cycle <= 4) begin
+        // a response left waiting was reported when it appeared
+        if (!outstanding && !(previous_bvalid && !previous_bready)) begin
+          if (last_b_cycle >= 0 && t - last_b_cycle <= 4) begin
             fail($sformatf("second B response for the write answered at cycle %0d", last_b_cycle));
           end else begin
             fail("B response without an outstanding write");
           end
-        end else begin
+        end else if (outstanding) begin
           if (b_seen < 0) begin
             b_seen = t;
           end
@@ -625,15 +622,14 @@ module ddrs_tb;
       end
       if (s_axil_rvalid && !settled) begin
         outstanding = busy && need_r && !r_done && ar_done && ar_cycle <= t - 2;
-        if (!outstanding) begin
-          if (previous_rvalid && !previous_rready) begin
-            // reported when it appeared
-          end else if (last_r_cycle >= 0 && t - last_r_cycle <= 4) begin
+        // a response left waiting was reported when it appeared
+        if (!outstanding && !(previous_rvalid && !previous_rready)) begin
+          if (last_r_cycle >= 0 && t - last_r_cycle <= 4) begin
             fail($sformatf("second R response for the read answered at cycle %0d", last_r_cycle));
           end else begin
             fail("R response without an outstanding read");
           end
-        end else begin
+        end else if (outstanding) begin
           if (r_seen < 0) begin
             r_seen = t;
           end
