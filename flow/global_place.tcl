@@ -1,0 +1,2 @@
+source $::env(DDRS_FLOW_DIR)/scan_stitch.tcl
+source $::env(DDRS_FLOW_DIR)/check_design.tcl
