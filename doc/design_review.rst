@@ -40,8 +40,8 @@ or run that covers it.
      - high
      - One written-word count since the core reset, saturating at 256; older
        window samples read as zero in the RTL and the model.
-     - bench run ``reset_core``, and the same run in gate simulation from
-       random and all-ones starts
+     - bench run ``reset_core`` on the RTL (passes); its gate simulation from
+       random and all-ones starts has not run yet
    * - R4
      - With bready registered, the slave reloads bvalid before it sees the
        handshake, so one write gets two B responses (reads likewise).
@@ -70,28 +70,31 @@ or run that covers it.
        gated registers unclocked and their shift paths without hold repair.
      - medium
      - The flow's SDC leaves ``scan_en`` free; only the sign-off modes set it.
-     - sign-off shift mode hold at FF; scan shift simulation
+     - scan shift simulation of the placed netlist; sign-off shift mode hold
+       at FF not run yet, since the clock tree is not built
    * - R8
      - The fakeram Liberty gives each SRAM about 2.8 mW; a locked 3.0 mW extra
        would count it twice.
      - medium
      - ``power.macro_mw`` is set by the project to bring each SRAM to 3 mW in
        total.
-     - sign-off power and IR-drop checks
+     - ``power.macro_mw`` set in the sign-off configuration; the power and
+       IR-drop checks have not run yet
    * - R9
      - Four macros are 66.9 um, more than a third of a 198 um core, and a clock
        pin at the south centre would sit behind 44 um of macro.
      - medium
      - Rows centred in x, about 97 um wide, with a 10 um gap in the south row
        for the clock and the epoch.
-     - floorplan script and the project's floorplan check
+     - floorplan script and the project's floorplan check (R03, rows,
+       channels and clock gap pass)
    * - R10
      - The locked size limit of 104,000 cells lets the size check pass up to
        156,000 cells against about 52,000 required.
      - medium
      - Not adopted: the count moves with synthesis settings at equal area. Size
        is held by the taps parameter and by the outline at 53% utilization.
-     - first synthesis count and placed utilization in the run records
+     - first synthesis count and placed utilization (R01, R03)
    * - S1
      - The same M7 obstructions in the LEF abstract would show the reserved
        tracks as occupied to the top, and the block's own tracks as free, so no
@@ -115,10 +118,12 @@ or run that covers it.
      - A skew budget between the clock ports is stated in the integration notes
        and added to the uncertainty between ``clk`` and ``axil_clk`` in both
        directions.
-     - sign-off timing of both modes
+     - the budget is in the constraints and the early sign-off check passes;
+       sign-off timing of both modes has not run yet
    * - S4
      - Power vias from M8 down to the M5 and M6 straps need M7 pads; a pad of a
        full strap crossing covers a reserved M7 track or breaks its spacing.
      - medium
      - M7 pads of the power stacks are limited to unreserved tracks.
-     - the project's floorplan check of the reserved tracks
+     - the project's floorplan check (R03: 0 of 2,624 M7 power pads on a
+       reserved track); the routed layout is not checked yet

@@ -35,6 +35,19 @@ index = view.show_layout(layout, False)
 view.active_cellview_index = index
 view.max_hier()
 view.add_missing_layers()
+
+# cell and macro outlines, blockages and the SRAM obstructions only, because
+# the power grid and the M7 reservation would cover everything else
+shown = {(31, 0), (32, 0), (18, 3)}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    info = layout.get_info(properties.layer_index()) if properties.layer_index() >= 0 else None
+    properties.visible = info is not None and (info.layer, info.datatype) in shown
+    properties.fill_color = {(31, 0): 0x2e7d32, (32, 0): 0xffcc80, (18, 3): 0x1565c0}.get(
+        (info.layer, info.datatype) if info else None, 0x000000)
+    properties.frame_color = properties.fill_color
+    layer.next()
 view.zoom_fit()
 width = args.size
 height = int(width * layout.top_cell().bbox().height() / max(1, layout.top_cell().bbox().width())) + 1

@@ -1,0 +1,54 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack figures are at the
+stage reached, at SS for setup and FF for hold, with 5% derates and 30 ps setup
+uncertainty. Overflow and DRC are counted only once the design is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - T
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R01
+     - 624809d, e9b092d
+     - 6, 4
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 15,755 and 13,569
+     - first synthesis and the choice of T
+   * - R02
+     - e9b092d
+     - 4
+     - global placement (detailed placement hook failed)
+     - +126.9
+     - 0
+     - -1.0 (SS)
+     - not routed
+     - not routed
+     - 13,563
+     - placement without scan
+   * - R03
+     - 6dca0d0
+     - 4
+     - detailed placement with scan
+     - +48.8
+     - 0
+     - -12.0
+     - not routed
+     - not routed
+     - 14,419
+     - placement with scan
