@@ -34,9 +34,12 @@ scan-shift: place
 ci:
 	bash scripts/ci.sh
 
+cts: place
+	$(PYTHON) flow/stage.py cts $(STAGE_SETTINGS)
+
 # later stages are not scripted yet; they fail rather than pass empty
-cts route gds signoff:
-	@echo "make $@: not built yet, the flow is scripted through detailed placement (make place)"
+route gds signoff:
+	@echo "make $@: not built yet, the flow is scripted through the clock tree (make cts)"
 	@exit 1
 
 clean-flow:

@@ -61,3 +61,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DDRS_FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DDRS_FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
+
+# clock tree: the constraints are read again and timing repaired in the hook
+export PRE_CTS_TCL = $(DDRS_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(DDRS_FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R

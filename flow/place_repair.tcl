@@ -47,14 +47,8 @@ puts $report [format "utilization    %.1f%%" [expr {100.0 * ($cell_area + $macro
 foreach flavour {R L SL} {
   puts $report [format "vt %-11s %.1f%%" ${flavour}VT [expr {100.0 * $flavours($flavour) / max($cells, 1)}]]
 }
-foreach scene {slow fast} {
-  puts $report [format "setup %-8s WNS %8.1f ps  TNS %10.1f ps" $scene \
-    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene]]
-}
-foreach scene {slow fast} {
-  puts $report [format "hold  %-8s WNS %8.1f ps  TNS %10.1f ps" $scene \
-    [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
-}
+source $::env(DDRS_FLOW_DIR)/slack_report.tcl
+write_slack_summary $report
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end >> $::env(REPORTS_DIR)/ddrs_place.rpt
 report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} >> $::env(REPORTS_DIR)/ddrs_place.rpt

@@ -34,9 +34,16 @@ STAGES = {
     "place": {
         "steps": ["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp",
                   "do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"],
-        "scripts": ["global_place.tcl", "scan_stitch.tcl", "check_design.tcl", "place_repair.tcl"],
+        "scripts": ["global_place.tcl", "scan_stitch.tcl", "check_design.tcl", "place_repair.tcl",
+                    "slack_report.tcl"],
         "results": ["2_floorplan.odb", "2_floorplan.sdc"],
         "outputs": ["3_place.odb", "3_place.sdc"],
+    },
+    "cts": {
+        "steps": ["do-4_1_cts", "do-4_cts"],
+        "scripts": ["cts_prepare.tcl", "cts_repair.tcl", "slack_report.tcl"],
+        "results": ["3_place.odb", "3_place.sdc"],
+        "outputs": ["4_cts.odb", "4_cts.sdc"],
     },
 }
 

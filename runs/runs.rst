@@ -52,3 +52,14 @@ uncertainty. Overflow and DRC are counted only once the design is routed.
      - not routed
      - 14,419
      - placement with scan
+   * - R04
+     - the commit that adds ``make cts``
+     - 4
+     - clock tree and repair
+     - +59.3
+     - 0
+     - -8.4
+     - not routed
+     - not routed
+     - 14,419 before 17,047 hold buffers
+     - first clock tree
