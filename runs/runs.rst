@@ -53,7 +53,7 @@ uncertainty. Overflow and DRC are counted only once the design is routed.
      - 14,419
      - placement with scan
    * - R04
-     - the commit that adds ``make cts``
+     - 320c9cd
      - 4
      - clock tree and repair
      - +59.3
