@@ -32,6 +32,10 @@ one flop's QN straight into the next flop's SI have no logic, so any skew
 between neighbours becomes a hold miss. The builder balances the gated
 branches only coarsely, as the tool notes for this kit warn.
 
+A second tree with ``-balance_levels`` added to the tree builder's arguments
+gave a bit-identical database (same checksum, the same 17,047 hold buffers), so
+level balancing does not reach the gated branches here.
+
 Next steps, not yet taken: balance the gated branches (build the tree below
 each clock gate first, or give the gates' outputs their own clustering), hang
 the SRAM clock pins on the register tree, order the scan chains so that
