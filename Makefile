@@ -37,6 +37,10 @@ ci:
 cts: place
 	$(PYTHON) flow/stage.py cts $(STAGE_SETTINGS)
 
+# the product's Vt mix on the latest database
+vt-mix: cts
+	openroad -python -no_init -exit scripts/vt_mix.py $(RESULTS)/4_cts.odb
+
 # later stages are not scripted yet; they fail rather than pass empty
 route gds signoff:
 	@echo "make $@: not built yet, the flow is scripted through the clock tree (make cts)"

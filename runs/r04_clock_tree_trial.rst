@@ -32,6 +32,12 @@ one flop's QN straight into the next flop's SI have no logic, so any skew
 between neighbours becomes a hold miss. The builder balances the gated
 branches only coarsely, as the tool notes for this kit warn.
 
+The project's Vt-mix script (``make vt-mix``) counts 119,102 logic cells after
+the tree, with SLVT 30.3%, LVT 5.6% and RVT 64.1%, and passes. On the placed
+database of R03 it fails (SLVT 35.9%). The pass comes only from the hold
+buffers, which are RVT and dilute the SLVT share, so the mix is not yet
+recovered in substance.
+
 A second tree with ``-balance_levels`` added to the tree builder's arguments
 gave a bit-identical database (same checksum, the same 17,047 hold buffers), so
 level balancing does not reach the gated branches here.
