@@ -8,7 +8,7 @@ TAPS ?= 4
 STAGE_SETTINGS = --work $(WORK) --threads $(THREADS) --set TAPS=$(TAPS) $(if $(VERILOG_FILES),--set 'VERILOG_FILES=$(VERILOG_FILES)')
 RESULTS = $(WORK)/results/asap7/ddrs/base
 
-.PHONY: synth floorplan place check-floorplan early cts route gds signoff clean-flow
+.PHONY: synth floorplan place check-floorplan early cts clock-report grt route gds abstract check-targets xcheck signoff clean-flow
 
 synth:
 	$(PYTHON) flow/stage.py synth $(STAGE_SETTINGS)
@@ -37,14 +37,45 @@ ci:
 cts: place
 	$(PYTHON) flow/stage.py cts $(STAGE_SETTINGS)
 
-# the product's Vt mix on the latest database
-vt-mix: cts
-	openroad -python -no_init -exit scripts/vt_mix.py $(RESULTS)/4_cts.odb
+# the product's Vt mix on a database after the tree (VT_STAGE=6_final for the routed one)
+VT_STAGE ?= 4_cts
+vt-mix:
+	openroad -python -no_init -exit scripts/vt_mix.py $(RESULTS)/$(VT_STAGE).odb
 
-# later stages are not scripted yet; they fail rather than pass empty
-route gds signoff:
-	@echo "make $@: not built yet, the flow is scripted through the clock tree (make cts)"
-	@exit 1
+# skew and insertion delay at SS and FF, one session per corner
+CLOCK_STAGE ?= 4_cts
+clock-report:
+	for corner in slow fast; do \
+	  make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) \
+	    CORNERS=$$corner TAPS=$(TAPS) NUM_CORES=$(THREADS) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+	    DDRS_CLOCK_STAGE=$(CLOCK_STAGE) $(if $(CLOCK_SPEF),DDRS_CLOCK_SPEF=$(CURDIR)/$(RESULTS)/$(CLOCK_SPEF)) DDRS_CLOCK_REPORT=$(CURDIR)/$(WORK)/reports/asap7/ddrs/base/ddrs_clock_$(CLOCK_STAGE)_$$corner.rpt run || exit 1; \
+	done
+	cat $(WORK)/reports/asap7/ddrs/base/ddrs_clock_$(CLOCK_STAGE)_slow.rpt $(WORK)/reports/asap7/ddrs/base/ddrs_clock_$(CLOCK_STAGE)_fast.rpt
+
+grt: cts
+	$(PYTHON) flow/stage.py grt $(STAGE_SETTINGS)
+
+route: grt
+	$(PYTHON) flow/stage.py route $(STAGE_SETTINGS)
+
+gds: route
+	$(PYTHON) flow/stage.py final $(STAGE_SETTINGS)
+
+# four-state simulation in Icarus, no control output unknown after reset
+xcheck:
+	bash scripts/xcheck.sh $(XCHECK_ARGS)
+
+# the hand-off abstract, with the reserved M7 tracks open
+abstract:
+	DDRS_ODB=$(RESULTS)/6_final.odb DDRS_LEF=$(RESULTS)/ddrs.lef openroad -no_init -exit -threads $(THREADS) scripts/write_abstract.tcl
+
+# outline, pins and the M7 reservation on the routed database and the abstract
+check-targets:
+	openroad -python -no_init -exit -threads $(THREADS) scripts/check_floorplan.py --results $(RESULTS) --routed $(RESULTS)/6_final.odb --lef $(RESULTS)/ddrs.lef
+
+# layout to GDS, the project's own checks on it, then every sign-off check
+signoff:
+	WORK=$(WORK) THREADS=$(THREADS) bash scripts/signoff.sh
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(WORK)/stamps

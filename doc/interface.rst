@@ -278,7 +278,10 @@ a port register samples an input, and cycle e is the cycle after it.
    * - Reset
      - ``s_axis_tvalid`` and ``epoch`` sampled while ``rst_n`` is sampled low
        are ignored. ``m_axis_tvalid`` falls within three cycles after
-       ``rst_n`` is sampled low.
+       ``rst_n`` is sampled low. After power-up, ``rst_n`` must be held low
+       for at least 16 ``clk`` cycles, and ``axil_rst_n`` for at least 8
+       ``axil_clk`` cycles, before any output is defined. The four-state
+       simulation found every output known after 3 cycles.
    * - Latency
      - Output sample DB, the first valid output, is sampled by the receiver
        16T + 104 edges after the edge that sampled input slot 0 (200 at

@@ -41,9 +41,30 @@ STAGES = {
     },
     "cts": {
         "steps": ["do-4_1_cts", "do-4_cts"],
-        "scripts": ["cts_prepare.tcl", "cts_repair.tcl", "slack_report.tcl"],
+        "scripts": ["cts_prepare.tcl", "cts_repair.tcl", "clock_balance.tcl", "scan_reorder.tcl", "slack_report.tcl"],
         "results": ["3_place.odb", "3_place.sdc"],
-        "outputs": ["4_cts.odb", "4_cts.sdc"],
+        "outputs": ["4_cts.odb", "4_cts.sdc", "scan_chains_cts.json"],
+    },
+    "grt": {
+        "steps": ["do-5_1_grt"],
+        "scripts": ["fastroute.tcl", "grt_report.tcl", "slack_report.tcl"],
+        "results": ["4_cts.odb", "4_cts.sdc"],
+        "outputs": ["5_1_grt.odb", "5_1_grt.sdc"],
+        # hold is repaired after global routing to 5 ps over both corners
+        "settings": {"FASTROUTE_TCL": "$(DDRS_FLOW_DIR)/fastroute.tcl", "HOLD_SLACK_MARGIN": "5"},
+    },
+    "route": {
+        "steps": ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+        "scripts": [],
+        "results": ["5_1_grt.odb", "5_1_grt.sdc"],
+        "outputs": ["5_route.odb", "5_route.sdc"],
+        "settings": {"FASTROUTE_TCL": "$(DDRS_FLOW_DIR)/fastroute.tcl"},
+    },
+    "final": {
+        "steps": ["do-6_1_fill", "do-6_1_fill.sdc", "do-6_final.sdc", "do-6_report", "do-gds"],
+        "scripts": ["final_prepare.tcl", "slack_report.tcl"],
+        "results": ["5_route.odb", "5_route.sdc"],
+        "outputs": ["6_final.odb", "6_final.gds", "6_final.v", "6_final.sdc"],
     },
 }
 
@@ -114,6 +135,7 @@ def main():
     work = arguments.work
     overrides = dict(item.split("=", 1) for item in arguments.set)
     overrides["NUM_CORES"] = str(arguments.threads)
+    overrides.update(STAGES[arguments.stage].get("settings", {}))
     results = PROJECT / work / "results" / "asap7" / "ddrs" / "base"
     stamp = PROJECT / work / "stamps" / f"{arguments.stage}.sha256"
 

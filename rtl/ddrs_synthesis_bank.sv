@@ -111,13 +111,13 @@ module ddrs_synthesis_bank #(
 
   // history writes, at the read phase in which the transform presents
   // branches 4 to 7 and one cycle after it presents branches 0 to 3
-  localparam int WRITE_PHASE [8] = '{4, 5, 6, 7, 7, 0, 1, 2};
+  localparam logic [8*4-1:0] WRITE_PHASE = {4'd2, 4'd1, 4'd0, 4'd7, 4'd7, 4'd6, 4'd5, 4'd4};
 
   logic [7:0]             column_write;
   logic [2*INVERSE_W-1:0] delayed_word;
 
   for (genvar b = 0; b < 8; b++) begin : g_write
-    assign column_write[b] = read_phase[WRITE_PHASE[b]] | read_phase[WRITE_PHASE[b]+8];
+    assign column_write[b] = read_phase[WRITE_PHASE[4*b+:4]] | read_phase[WRITE_PHASE[4*b+:4]+8];
   end
 
   always_ff @(posedge clk) begin
@@ -149,7 +149,7 @@ module ddrs_synthesis_bank #(
   logic [PRODUCTS-1:0][SUM_W-1:0] product_carry;
 
   for (genvar s = 0; s < PRODUCTS; s++) begin : g_tap
-    localparam logic [3:0][CODE_W-1:0] CODES = tap_codes(s);
+    localparam logic [4*CODE_W-1:0] CODES = tap_codes(s);
 
     logic [CODE_W-1:0] code;
     logic [CODE_W-1:0] next_code;
@@ -157,7 +157,7 @@ module ddrs_synthesis_bank #(
     always_comb begin
       next_code = '0;
       for (int i = 0; i < 4; i++) begin
-        next_code = next_code | (CODES[i] & {CODE_W{sample_phase[i]}});
+        next_code = next_code | (CODES[CODE_W*i+:CODE_W] & {CODE_W{sample_phase[i]}});
       end
     end
 

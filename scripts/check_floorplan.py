@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import fnmatch
 import os
 import re
@@ -86,14 +87,7 @@ def overlaps(a, b):
     return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--results", required=True, help="the flow's results folder")
-    parser.add_argument("--placed", default="3_place.odb")
-    arguments, _ = parser.parse_known_args()
-    results = Path(arguments.results)
-    checks = Checks()
-
+def check_floorplan(results, placed, checks):
     # flow settings
     settings = flow_settings(["DDRS_UTILIZATION", "DDRS_ASPECT", "DDRS_SRAM_HALO", "DDRS_SRAM_CHANNEL",
                               "DDRS_CLOCK_GAP", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"])
@@ -112,7 +106,7 @@ def main():
     halo_um = float(settings["DDRS_SRAM_HALO"])
 
     synthesized = load(results / "1_synth.odb").getChip().getBlock()
-    placed_db = load(results / arguments.placed)
+    placed_db = load(results / placed)
     block = placed_db.getChip().getBlock()
     tech = placed_db.getTech()
     dbu = block.getDbUnitsPerMicron()
@@ -291,6 +285,257 @@ def main():
     checks.record("M7 power pads", pads > 0 and not bad_pads,
                   f"{pads} M7 via pads of the power grid, {len(bad_pads)} on reserved tracks"
                   + (f": {', '.join(bad_pads[:5])}" if bad_pads else ""))
+    return placed_db
+
+
+def shape_spans(shape):
+    """a segment or via as a list of (layer, x low, x high)"""
+    if not shape.isVia():
+        return False, [(shape.getTechLayer(), shape.xMin(), shape.xMax())]
+    via = shape.getTechVia() or (shape.getBlockVia() if isinstance(shape, odb.dbSBox) else shape.getVia())
+    via_x, _ = shape.getViaXY()
+    return True, [(box.getTechLayer(), via_x + box.xMin(), via_x + box.xMax()) for box in via.getBoxes()]
+
+
+def routed_shapes(net):
+    # the path iterator refills one shape object, so each shape is read before the next step
+    wire = net.getWire()
+    if wire is not None:
+        paths = odb.dbWirePathItr()
+        path = odb.dbWirePath()
+        step = odb.dbWirePathShape()
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(step):
+                yield shape_spans(step.shape)
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            yield shape_spans(box)
+
+
+def near_track(low, high, tracks, reach):
+    index = bisect.bisect_left(tracks, low - reach)
+    return index < len(tracks) and tracks[index] <= high + reach
+
+
+def covered_length(intervals, low, high):
+    total = 0
+    reach = low
+    for start, end in sorted(intervals):
+        start, end = max(start, reach), min(end, high)
+        if end > start:
+            total += end - start
+            reach = end
+    return total
+
+
+def check_routing(db, checks):
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    m7 = db.getTech().findLayer(TOP_SIGNAL_LAYER)
+    top = m7.getRoutingLevel()
+    half_width = m7.getWidth() // 2
+    reserved = block.findTrackGrid(m7).getGridX()[0::RESERVED_EVERY]
+    landing = {TOP_SIGNAL_LAYER, m7.getLowerLayer().getName(), m7.getUpperLayer().getName()}
+
+    # the abstract also opens the spacing beside a reserved track, and a shape
+    # may abut that strip, hence one database unit less
+    strip = half_width + m7.getSpacing() - 1
+
+    wired = segments = vias = 0
+    touching = []
+    crowding = []
+    high = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        shapes = list(routed_shapes(net))
+        wired += bool(shapes)
+        for is_via, boxes in shapes:
+            if any(layer.getRoutingLevel() > top for layer, _, _ in boxes):
+                high.append(f"{net.getName()} on {'/'.join(layer.getName() for layer, _, _ in boxes)}")
+            if all(layer.getName() != TOP_SIGNAL_LAYER for layer, _, _ in boxes):
+                continue
+            vias += is_via
+            segments += not is_via
+            spans = [(low, right) for layer, low, right in boxes if layer.getName() in landing]
+            place = f"{net.getName()} {'via' if is_via else 'segment'} at x {(spans[0][0] + spans[0][1]) / 2 / dbu:.3f} um"
+            if any(near_track(low, right, reserved, half_width) for low, right in spans):
+                touching.append(place)
+            elif any(near_track(low, right, reserved, strip) for low, right in spans):
+                crowding.append(place)
+
+    checks.record("routed wires", wired > 0, f"{wired} signal nets carry routed wires")
+    if not wired:
+        checks.record("routed M7 reserved tracks", False, "cannot run without routed wires")
+        checks.record("routed layers", False, "cannot run without routed wires")
+        return
+    checks.record("routed M7 reserved tracks", not touching and not crowding,
+                  f"{segments} M7 segments and {vias} vias to M7 of signal nets, {len(touching)} touch a reserved track, "
+                  f"{len(crowding)} more lie within {m7.getSpacing() / dbu:.3f} um of one"
+                  + (f": {', '.join((touching + crowding)[:5])}" if touching or crowding else ""))
+    checks.record("routed layers", not high, f"{len(high)} signal wire shapes above {TOP_SIGNAL_LAYER}"
+                  + (f": {', '.join(high[:5])}" if high else ""))
+
+
+def read_abstract(path, name, dbu):
+    tokens = re.sub(r"#[^\n]*", " ", path.read_text()).replace(";", " ; ").split()
+    starts = [i + 2 for i in range(len(tokens) - 1) if tokens[i] == "MACRO" and tokens[i + 1] == name]
+    if len(starts) != 1:
+        raise ValueError(f"{path} holds {len(starts)} macros {name}")
+    macro = {"size": None, "origin": (0, 0), "pins": {}, "obstructions": [], "unread": []}
+    position = starts[0]
+    pin = None
+    in_port = in_obstruction = False
+    layer = None
+    while True:
+        word = tokens[position]
+        if word == "END":
+            if in_port:
+                in_port = False
+                position += 1
+            elif pin is not None:
+                pin = None
+                position += 2
+            elif in_obstruction:
+                in_obstruction = False
+                position += 1
+            elif tokens[position + 1] == name:
+                return macro
+            else:
+                raise ValueError(f"{path}: END {tokens[position + 1]} outside a pin")
+            continue
+        if word == "PIN":
+            pin = {"use": "SIGNAL", "shapes": []}
+            macro["pins"][tokens[position + 1]] = pin
+            position += 2
+            continue
+        if word in ("PORT", "OBS"):
+            in_port = word == "PORT"
+            in_obstruction = word == "OBS"
+            layer = None
+            position += 1
+            continue
+
+        end = tokens.index(";", position)
+        statement = tokens[position:end]
+        position = end + 1
+        if word == "SIZE":
+            macro["size"] = (round(float(statement[1]) * dbu), round(float(statement[3]) * dbu))
+        elif word == "ORIGIN":
+            macro["origin"] = tuple(round(float(value) * dbu) for value in statement[1:3])
+        elif word == "USE" and pin is not None:
+            pin["use"] = statement[1]
+        elif word == "LAYER":
+            layer = statement[1]
+        elif word == "RECT" and layer is not None and (in_port or in_obstruction):
+            values = [round(float(value) * dbu) for value in statement[-4:]]
+            rect = (min(values[0], values[2]), min(values[1], values[3]), max(values[0], values[2]), max(values[1], values[3]))
+            if in_port:
+                pin["shapes"].append((layer, rect))
+            else:
+                macro["obstructions"].append((layer, rect))
+        elif word in ("RECT", "POLYGON", "VIA", "PATH"):
+            macro["unread"].append(" ".join(statement))
+
+
+def check_abstract(path, db, checks):
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    m7 = db.getTech().findLayer(TOP_SIGNAL_LAYER)
+    half_width = m7.getWidth() // 2
+    clearance = half_width + m7.getSpacing()
+    tracks = block.findTrackGrid(m7).getGridX()
+    reserved = tracks[0::RESERVED_EVERY]
+    free = [x for index, x in enumerate(tracks) if index % RESERVED_EVERY]
+    if not path.is_file():
+        raise FileNotFoundError(f"{path} is missing")
+    macro = read_abstract(path, block.getName(), dbu)
+
+    # outline and pins
+    size = macro["size"]
+    checks.record("abstract size", size == (die.dx(), die.dy()) and macro["origin"] == (0, 0)
+                  and (die.xMin(), die.yMin()) == (0, 0),
+                  (f"SIZE {size[0] / dbu:.3f} x {size[1] / dbu:.3f} um" if size else "no SIZE")
+                  + f", die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um from ({die.xMin() / dbu:.3f}, {die.yMin() / dbu:.3f})")
+    pins = macro["pins"]
+    ports = {bterm.getName(): bterm.getSigType() for bterm in block.getBTerms()}
+    missing = sorted(set(ports) - set(pins)) + sorted(name for name, pin in pins.items() if not pin["shapes"])
+    extra = sorted(set(pins) - set(ports))
+    supplies = {name: pin for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
+    supply_layers = {layer for pin in supplies.values() for layer, _ in pin["shapes"]}
+    wanted_supplies = {name for name, kind in ports.items() if kind in ("POWER", "GROUND")}
+    checks.record("abstract pins", not missing and not extra and set(supplies) == wanted_supplies and wanted_supplies
+                  and supply_layers and supply_layers <= POWER_PIN_LAYERS,
+                  f"{len(pins)} pins for {len(ports)} ports, {len(missing)} missing or empty, {len(extra)} unknown"
+                  + (f" ({', '.join((missing + extra)[:5])})" if missing or extra else "")
+                  + f", supply pins {', '.join(sorted(supplies)) or 'none'} on {', '.join(sorted(supply_layers)) or 'nothing'}")
+
+    # M7 of the abstract
+    unread = macro["unread"]
+    if unread:
+        checks.record("abstract M7 reserved tracks", False, f"cannot run, {len(unread)} shapes not read, first {unread[0]}")
+        checks.record("abstract M7 cover", False, f"cannot run, {len(unread)} shapes not read")
+        return
+    obstructions = [rect for layer, rect in macro["obstructions"] if layer == TOP_SIGNAL_LAYER]
+    pin_shapes = [rect for pin in pins.values() for layer, rect in pin["shapes"] if layer == TOP_SIGNAL_LAYER]
+    blocked = set()
+    for rect in obstructions + pin_shapes:
+        if rect[1] >= die.yMax() or rect[3] <= die.yMin():
+            continue
+        index = bisect.bisect_right(reserved, rect[0] - clearance)
+        while index < len(reserved) and reserved[index] < rect[2] + clearance:
+            blocked.add(reserved[index])
+            index += 1
+    checks.record("abstract M7 reserved tracks", not blocked,
+                  f"{len(reserved) - len(blocked)} of {len(reserved)} reserved tracks open over the die height, "
+                  f"{clearance / dbu:.3f} um either side of the centre"
+                  + (f", first blocked at x {min(blocked) / dbu:.3f} um" if blocked else ""))
+
+    # cover of the free tracks outside M7 pins
+    cover = {x: [] for x in free}
+    pin_spans = {x: [] for x in free}
+    for rect in obstructions:
+        for index in range(bisect.bisect_left(free, rect[0] + half_width), bisect.bisect_right(free, rect[2] - half_width)):
+            cover[free[index]].append((rect[1], rect[3]))
+    for rect in pin_shapes:
+        for index in range(bisect.bisect_right(free, rect[0] - half_width), bisect.bisect_left(free, rect[2] + half_width)):
+            pin_spans[free[index]].append((rect[1], rect[3]))
+    short = []
+    needed_total = covered_total = 0
+    for x in free:
+        pinned = covered_length(pin_spans[x], die.yMin(), die.yMax())
+        needed = die.dy() - pinned
+        covered = covered_length(cover[x] + pin_spans[x], die.yMin(), die.yMax()) - pinned
+        needed_total += needed
+        covered_total += covered
+        if covered < needed:
+            short.append((covered / needed if needed else 1.0, x))
+    fraction = covered_total / needed_total if needed_total else 0.0
+    checks.record("abstract M7 cover", free and not short,
+                  f"{len(free) - len(short)} of {len(free)} unreserved tracks fully obstructed outside M7 pins, "
+                  f"{100.0 * fraction:.3f}% of their length"
+                  + (f", least {100.0 * min(short)[0]:.3f}% at x {min(short)[1] / dbu:.3f} um" if short else ""))
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--results", help="the flow's results folder")
+    parser.add_argument("--placed", default="3_place.odb")
+    parser.add_argument("--routed", help="a routed database, checked for signal wires on the reserved M7 tracks")
+    parser.add_argument("--lef", help="the LEF abstract, checked against the routed or else the placed database")
+    arguments, _ = parser.parse_known_args()
+    if not (arguments.results or arguments.routed):
+        parser.error("the arguments --results or --routed are required")
+    checks = Checks()
+    database = None
+    if arguments.results:
+        database = check_floorplan(Path(arguments.results), arguments.placed, checks)
+    if arguments.routed:
+        database = load(Path(arguments.routed))
+        check_routing(database, checks)
+    if arguments.lef:
+        check_abstract(Path(arguments.lef), database, checks)
 
     print(f"check_floorplan: {checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0

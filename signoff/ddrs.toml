@@ -1,10 +1,15 @@
 include = "signoff/ddrs.limits.toml"
 design = "design.json"
 
+# the flow's work folder and final stage, as make signoff builds them
+[vars]
+work = "build/flow"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/ddrs/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ddrs/base/6_final.odb"
-gds = "build/flow/results/asap7/ddrs/base/6_final.gds"
+synth = "$work/results/asap7/ddrs/base/1_2_yosys.v"
+odb = "$work/results/asap7/ddrs/base/$final.odb"
+gds = "$work/results/asap7/ddrs/base/$final.gds"
 
 [[mode]]
 name = "func"
@@ -28,3 +33,13 @@ reason = "the scan chains are stitched by placement after synthesis; in the RTL 
 # 0.13 mW of leakage; this brings each to the 3 mW that the IR-drop target assumes
 [power.macro_mw]
 fakeram_256x64 = 0.18
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), as the interface document gives, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is a 32-bit word on a word address, so the two byte-offset bits of the AXI4-Lite addresses are ignored"

@@ -1,0 +1,124 @@
+# Clock-tree adjustments after the tree builder, before timing repair:
+#  1. each SRAM clock pin joins the nearest leaf net of the ungated clk tree
+#  2. the axil_clk tree is delayed at its root until its registers see the
+#     clock when the clk registers do, since the two clocks are synchronous
+#     (axil_clk is clk divided by two) and exchange data both ways
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc ddrs_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# leaf nets of the clk tree that reach registers through buffers and inverters
+# only, that is not behind a clock gate
+proc ddrs_ungated_leaves {block port} {
+  set leaves {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[regexp {^(BUF|INV|CKINV)} $name]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      } elseif {[regexp {^(SDFH|DFFH)} $name]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set leaves [ddrs_ungated_leaves $block clk]
+if {![llength $leaves]} {
+  error "clock_balance: the clk tree has no ungated leaf"
+}
+foreach entry $::ddrs_sram_clocks {
+  lassign $entry name original
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  lassign [ddrs_centre [$pin getBBox]] px py
+  set best {}
+  set best_distance 0
+  foreach net $leaves {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [ddrs_centre [[$driver getInst] getBBox]] dx dy
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts [format "clock_balance: SRAM %s clock on %s, driver %.1f um away" $name [$best getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+estimate_parasitics -placement
+
+# median clock arrival over a clock's registers, at the latest corner
+proc ddrs_median_arrival {clock step} {
+  set values {}
+  set index 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock"] {
+    if {$index % $step == 0} {
+      lappend values [get_property $pin arrival_max_rise]
+    }
+    incr index
+  }
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set port [$block findBTerm axil_clk]
+lassign [ddrs_centre [[lindex [$port getBPins] 0] getBBox]] bx by
+for {set stage 0} {$stage < 20} {incr stage} {
+  set target [ddrs_median_arrival clk 10]
+  set arrival [ddrs_median_arrival axil_clk 1]
+  set gap [expr {$target - $arrival}]
+  if {$stage > 0} {
+    set step [expr {$last_gap - $gap}]
+  } else {
+    set step 0
+  }
+  puts [format "clock_balance: axil_clk median %.1f ps, clk median %.1f ps, gap %.1f ps" $arrival $target $gap]
+  if {$gap <= 0 || ($stage > 0 && $gap < $step / 2)} {
+    break
+  }
+  set last_gap $gap
+  # a buffer between the port and everything it drove
+  set port_net [$port getNet]
+  set tree_net [odb::dbNet_create $block "axil_clk_balance_$stage"]
+  $tree_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "axil_clk_balance_buffer_$stage"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $tree_net
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max($bx, [$core xMin]), [$core xMax])}] \
+    [expr {min(max($by, [$core yMin]), [$core yMax])}]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+puts "clock_balance: $stage buffers at the axil_clk root"
+detailed_placement
+estimate_parasitics -placement
