@@ -7,8 +7,9 @@ THREADS ?= 8
 TAPS ?= 4
 STAGE_SETTINGS = --work $(WORK) --threads $(THREADS) --set TAPS=$(TAPS) $(if $(VERILOG_FILES),--set 'VERILOG_FILES=$(VERILOG_FILES)')
 RESULTS = $(WORK)/results/asap7/ddrs/base
+FINAL = $(WORK)/results/asap7/ddrs/eco
 
-.PHONY: synth floorplan place check-floorplan early cts clock-report grt route gds abstract check-targets xcheck signoff clean-flow
+.PHONY: synth floorplan place check-floorplan early cts clock-report grt route eco gds abstract check-targets xcheck signoff clean-flow
 
 synth:
 	$(PYTHON) flow/stage.py synth $(STAGE_SETTINGS)
@@ -42,15 +43,17 @@ VT_STAGE ?= 4_cts
 vt-mix:
 	openroad -python -no_init -exit scripts/vt_mix.py $(RESULTS)/$(VT_STAGE).odb
 
-# skew and insertion delay at SS and FF, one session per corner
+# skew and insertion delay at SS and FF, one session per corner; the final
+# stages live in the flow variant eco
 CLOCK_STAGE ?= 4_cts
+CLOCK_VARIANT = $(if $(filter 6_final,$(CLOCK_STAGE)),eco,base)
 clock-report:
 	for corner in slow fast; do \
 	  make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) \
-	    CORNERS=$$corner TAPS=$(TAPS) NUM_CORES=$(THREADS) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
-	    DDRS_CLOCK_STAGE=$(CLOCK_STAGE) $(if $(CLOCK_SPEF),DDRS_CLOCK_SPEF=$(CURDIR)/$(RESULTS)/$(CLOCK_SPEF)) DDRS_CLOCK_REPORT=$(CURDIR)/$(WORK)/reports/asap7/ddrs/base/ddrs_clock_$(CLOCK_STAGE)_$$corner.rpt run || exit 1; \
+	    FLOW_VARIANT=$(CLOCK_VARIANT) CORNERS=$$corner TAPS=$(TAPS) NUM_CORES=$(THREADS) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+	    DDRS_CLOCK_STAGE=$(CLOCK_STAGE) $(if $(CLOCK_SPEF),DDRS_CLOCK_SPEF=$(CURDIR)/$(WORK)/results/asap7/ddrs/$(CLOCK_VARIANT)/$(CLOCK_SPEF)) DDRS_CLOCK_REPORT=$(CURDIR)/$(WORK)/reports/asap7/ddrs/$(CLOCK_VARIANT)/ddrs_clock_$(CLOCK_STAGE)_$$corner.rpt run || exit 1; \
 	done
-	cat $(WORK)/reports/asap7/ddrs/base/ddrs_clock_$(CLOCK_STAGE)_slow.rpt $(WORK)/reports/asap7/ddrs/base/ddrs_clock_$(CLOCK_STAGE)_fast.rpt
+	cat $(WORK)/reports/asap7/ddrs/$(CLOCK_VARIANT)/ddrs_clock_$(CLOCK_STAGE)_*.rpt
 
 grt: cts
 	$(PYTHON) flow/stage.py grt $(STAGE_SETTINGS)
@@ -58,7 +61,10 @@ grt: cts
 route: grt
 	$(PYTHON) flow/stage.py route $(STAGE_SETTINGS)
 
-gds: route
+eco: route
+	$(PYTHON) flow/stage.py eco $(STAGE_SETTINGS)
+
+gds: eco
 	$(PYTHON) flow/stage.py final $(STAGE_SETTINGS)
 
 # four-state simulation in Icarus, no control output unknown after reset
@@ -67,11 +73,11 @@ xcheck:
 
 # the hand-off abstract, with the reserved M7 tracks open
 abstract:
-	DDRS_ODB=$(RESULTS)/6_final.odb DDRS_LEF=$(RESULTS)/ddrs.lef openroad -no_init -exit -threads $(THREADS) scripts/write_abstract.tcl
+	DDRS_ODB=$(FINAL)/6_final.odb DDRS_LEF=$(FINAL)/ddrs.lef openroad -no_init -exit -threads $(THREADS) scripts/write_abstract.tcl
 
 # outline, pins and the M7 reservation on the routed database and the abstract
 check-targets:
-	openroad -python -no_init -exit -threads $(THREADS) scripts/check_floorplan.py --results $(RESULTS) --routed $(RESULTS)/6_final.odb --lef $(RESULTS)/ddrs.lef
+	openroad -python -no_init -exit -threads $(THREADS) scripts/check_floorplan.py --results $(RESULTS) --routed $(FINAL)/6_final.odb --lef $(FINAL)/ddrs.lef
 
 # layout to GDS, the project's own checks on it, then every sign-off check
 signoff:

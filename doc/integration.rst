@@ -60,14 +60,23 @@ constant for every register value; ``INFO`` reports it.
 Layout
 ------
 
-Signals use M1 to M7. Every third M7 track across the block is reserved for the
+Signals use M2 to M7, and the clock M4 to M7. Every third M7 track across the block is reserved for the
 top's sample-distribution buses. Inside the block these tracks carry routing
 obstructions that keep the block's own router off them. The LEF abstract must
 show the opposite: the reserved tracks open over the whole block and the
 block's own M7 tracks obstructed, so that the top's router can use exactly the
-reserved tracks. The abstract is written with the hand-off views of the routed
-block, which are not built yet. The M7 pads of the power vias stand only on
-unreserved tracks.
+reserved tracks. ``make abstract`` writes it from the routed database
+(``ddrs.lef`` in the final results). On M7 it is obstructed everywhere except a
+0.096 um strip centred on each reserved track, which is the track's width and
+the M7 spacing on both sides, and the obstruction carries a design-rule width
+of 0.032 um so that the top's router applies the spacing of a minimum-width
+wire to it. M1 to M6 are obstructed over the whole block. M8 and M9 are
+obstructed over the whole block as well, with the power pins on the same
+layers. A connection from the top to the pins has not been tried on this
+abstract. ``make check-targets`` checks both sides: no signal wire of the
+routed block on a reserved track, and every reserved track open and every
+other M7 track covered in the abstract. The M7 pads of the power vias stand
+only on unreserved tracks.
 
 Power enters on the M8 and M9 mesh, which forms the block's power pins. The
 static IR drop of the block is held to 3% of the supply with 3 mW for each
@@ -82,4 +91,6 @@ The block has full scan: 16 chains, scan-in on ``scan_in[i]`` and scan-out on
 The chains contain only flops of one clock each. The scan cells of ASAP7 have
 only an inverted output, so a chain of odd length delivers its pattern
 inverted; the chain record written by the flow gives the length and inversion
-of each chain.
+of each chain. The chains are reordered by clock leaf once the tree is built,
+so the record of the final netlist is ``scan_chains_cts.json``, which replaces
+the placement's ``scan_chains.json``.

@@ -1,5 +1,5 @@
 # Clock-tree adjustments after the tree builder, before timing repair:
-#  1. each SRAM clock pin joins the nearest leaf net of the ungated clk tree
+#  1. each SRAM clock pin gets a buffer beside the nearest ungated clk leaf
 #  2. the axil_clk tree is delayed at its root until its registers see the
 #     clock when the clk registers do, since the two clocks are synchronous
 #     (axil_clk is clk divided by two) and exchange data both ways
@@ -46,6 +46,12 @@ set leaves [ddrs_ungated_leaves $block clk]
 if {![llength $leaves]} {
   error "clock_balance: the clk tree has no ungated leaf"
 }
+# Each SRAM gets a buffer of its own, driven from the net that drives the
+# nearest leaf buffer, so that it sees the clock with that leaf's registers.
+# Hung on the leaf net itself, an SRAM pin 20 to 30 um away slowed the leaf's
+# clock edge past the slew limit and clocked the SRAM 57 ps late (R05, R06).
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
+set index 0
 foreach entry $::ddrs_sram_clocks {
   lassign $entry name original
   set inst [$block findInst $name]
@@ -55,7 +61,7 @@ foreach entry $::ddrs_sram_clocks {
   set best_distance 0
   foreach net $leaves {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     lassign [ddrs_centre [[$driver getInst] getBBox]] dx dy
@@ -65,10 +71,26 @@ foreach entry $::ddrs_sram_clocks {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "clock_balance: SRAM %s clock on %s, driver %.1f um away" $name [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  if {$best eq ""} {
+    error "clock_balance: no buffered leaf for SRAM $name"
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max($px, [$core xMin]), [$core xMax])}] \
+    [expr {min(max($py, [$core yMin]), [$core yMax])}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock_balance: SRAM %s clocked by %s from %s, beside leaf %s %.1f um away" $name \
+    [$buffer getName] [$parent getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  incr index
 }
+detailed_placement
 estimate_parasitics -placement
 
 # median clock arrival over a clock's registers, at the latest corner

@@ -14,6 +14,11 @@ if {$chain_count == 0} {
   error "scan_reorder: no scan_in ports"
 }
 
+proc ddrs_port_centre {port} {
+  set box [[lindex [$port getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # the input pins that a net reaches, through the buffers that repair added
 proc ddrs_sinks {net} {
   set sinks {}
@@ -170,4 +175,37 @@ for {set index 0} {$index < $chain_count} {incr index} {
 puts $record "  \]\n\}"
 close $record
 set removed [ddrs_remove_idle_buffers $block]
-puts "scan_reorder: $total flops in $chain_count chains; leaf changes along the chains $changes_before before, $changes_after after; $removed idle buffers removed"
+
+# A scan_in port that reaches a flop with no buffer between gets one, because
+# the ports are unread in the RTL and so got no input buffer from the flow.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_buffers 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set net [$port getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} {
+    continue
+  }
+  set inner [odb::dbNet_create $block "scan_in_${index}_buffered"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_${index}_buffer"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  lassign [ddrs_port_centre $port] x y
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+detailed_placement
+puts "scan_reorder: $total flops in $chain_count chains; leaf changes along the chains $changes_before before, $changes_after after; $removed idle buffers removed, $port_buffers scan_in port buffers added"

@@ -50,8 +50,11 @@ STAGES = {
         "scripts": ["fastroute.tcl", "grt_report.tcl", "slack_report.tcl"],
         "results": ["4_cts.odb", "4_cts.sdc"],
         "outputs": ["5_1_grt.odb", "5_1_grt.sdc"],
-        # hold is repaired after global routing to 5 ps over both corners
-        "settings": {"FASTROUTE_TCL": "$(DDRS_FLOW_DIR)/fastroute.tcl", "HOLD_SLACK_MARGIN": "5"},
+        # Hold is repaired after global routing with 15 ps of margin over both
+        # corners, and slew with 20%: extraction after detailed routing took up
+        # to 21 ps of hold and pushed scan-enable slews over the limit (R06).
+        "settings": {"FASTROUTE_TCL": "$(DDRS_FLOW_DIR)/fastroute.tcl", "HOLD_SLACK_MARGIN": "15",
+                     "SLEW_MARGIN": "20"},
     },
     "route": {
         "steps": ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
@@ -60,7 +63,19 @@ STAGES = {
         "outputs": ["5_route.odb", "5_route.sdc"],
         "settings": {"FASTROUTE_TCL": "$(DDRS_FLOW_DIR)/fastroute.tcl"},
     },
+    # the timing ECO and the final steps run in a flow variant of their own,
+    # so that the routed database of the base variant stays as routing left it
+    "eco": {
+        "variant": "eco",
+        "steps": ["run"],
+        "scripts": ["eco.tcl", "slack_report.tcl"],
+        "results": ["base/5_route.odb", "base/5_route.sdc"],
+        "outputs": ["5_route.odb", "5_route.sdc"],
+        "settings": {"RUN_SCRIPT": "$(DDRS_FLOW_DIR)/eco.tcl", "RUN_LOG_NAME_STEM": "5_4_eco",
+                     "DDRS_ECO_FROM": "$(WORK_HOME)/results/asap7/ddrs/base"},
+    },
     "final": {
+        "variant": "eco",
         "steps": ["do-6_1_fill", "do-6_1_fill.sdc", "do-6_final.sdc", "do-6_report", "do-gds"],
         "scripts": ["final_prepare.tcl", "slack_report.tcl"],
         "results": ["5_route.odb", "5_route.sdc"],
@@ -113,7 +128,7 @@ def input_hash(stage, work, overrides, results):
     digest.update(json.dumps([stage, STAGES[stage], sorted(settings.items()), tool_versions()]).encode())
     files = [PROJECT / "constraints" / "ddrs_flow.sdc"]
     files += [FLOW / name for name in STAGES[stage]["scripts"]]
-    files += [results / name for name in STAGES[stage]["results"]]
+    files += [results.parent / name if "/" in name else results / name for name in STAGES[stage]["results"]]
     if stage == "synth":
         files += [Path(name) for name in settings["VERILOG_FILES"].split()]
     for path in files:
@@ -136,7 +151,10 @@ def main():
     overrides = dict(item.split("=", 1) for item in arguments.set)
     overrides["NUM_CORES"] = str(arguments.threads)
     overrides.update(STAGES[arguments.stage].get("settings", {}))
-    results = PROJECT / work / "results" / "asap7" / "ddrs" / "base"
+    variant = STAGES[arguments.stage].get("variant", "base")
+    if variant != "base":
+        overrides["FLOW_VARIANT"] = variant
+    results = PROJECT / work / "results" / "asap7" / "ddrs" / variant
     stamp = PROJECT / work / "stamps" / f"{arguments.stage}.sha256"
 
     # one run at a time in a work folder; a second one waits, then finds its inputs built

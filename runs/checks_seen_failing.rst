@@ -41,3 +41,31 @@ The bad inputs were made in scratch copies and are not kept.
      - a netlist with two SI connections of chain 3 swapped, and a missing
        netlist
      - "chain 3 FAIL, 155 of 306 bits wrong", exit 1
+   * - ``scripts/xcheck.sh`` (four-state simulation)
+     - the bench run with ``+no_reset``, so that no reset ever acts, and one
+       with a 2-cycle reset
+     - "XCHECK FAIL: m_axis_tvalid unknown at 17.0 ns (clk edge 17), 2040 of
+       2040 checked cycles failing", exit 1; the 2-cycle reset failed at edge 3
+   * - ``scripts/clock_report.tcl``
+     - the R05 database loaded with both corners in one session
+     - "load one corner per session, found 2", exit 1
+   * - ``scripts/vt_mix.py``
+     - the placed database of R03, with 35.9% SLVT
+     - "vt_mix: FAIL", exit 1
+   * - ``scripts/check_floorplan.py --routed``
+     - copies of the R04 database with one signal wire or one V6 via on a
+       reserved M7 track, one wire 0.040 um beside a reserved track, one
+       signal wire on M8, and a database without detailed routing
+     - "1 touch a reserved track: _000_ segment at x 76.816 um", the via at
+       the same track, "1 more lie within 0.032 um", "2 signal wire shapes
+       above M7", and "0 signal nets carry routed wires", exit 1 each
+   * - ``scripts/check_floorplan.py --lef``
+     - the abstract as the writer leaves it before the M7 rewrite, copies with
+       one reserved strip closed, one obstruction strip removed, a pin
+       removed, a wrong size and a polygon shape
+     - "0 of 1149 reserved tracks open", "1148 of 1149", "99.913%" cover,
+       the missing pin ``clk``, the size, and "cannot run" for the polygon,
+       exit 1 each
+   * - ``scripts/write_abstract.tcl``
+     - the database before the power grid, with no M7 obstruction
+     - an error, and no abstract written

@@ -63,3 +63,15 @@ uncertainty. Overflow and DRC are counted only once the design is routed.
      - not routed
      - 14,419 before 17,047 hold buffers
      - first clock tree
+   * - R05
+     - f661216
+     - 4
+     - clock tree with SRAM clocks on the register tree, ``axil_clk``
+       balanced and chains reordered by leaf; repair
+     - +54.2
+     - 0
+     - +4.8
+     - not routed
+     - not routed
+     - 14,419 before 5,153 hold buffers
+     - balanced clock tree

@@ -1,15 +1,16 @@
 include = "signoff/ddrs.limits.toml"
 design = "design.json"
 
-# the flow's work folder and final stage, as make signoff builds them
+# the flow's work folder, variant and final stage, as make signoff builds them
 [vars]
 work = "build/flow"
+variant = "eco"
 final = "6_final"
 
 [files]
 synth = "$work/results/asap7/ddrs/base/1_2_yosys.v"
-odb = "$work/results/asap7/ddrs/base/$final.odb"
-gds = "$work/results/asap7/ddrs/base/$final.gds"
+odb = "$work/results/asap7/ddrs/$variant/$final.odb"
+gds = "$work/results/asap7/ddrs/$variant/$final.gds"
 
 [[mode]]
 name = "func"
@@ -43,3 +44,7 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), as the interface doc
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "every register is a 32-bit word on a word address, so the two byte-offset bits of the AXI4-Lite addresses are ignored"
+
+[[retimed]]
+registers = ["u_analysis.stage0_residue"]
+reason = "synthesis turns the CORRECTION lookup of the analysis bank into a ROM and moves the residue register to its output, where it stands as five bits of u_analysis.rows_i"
