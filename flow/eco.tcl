@@ -1,10 +1,16 @@
 # Slack of the routed database with extracted parasitics, before the final
-# steps. The repair round of a timing ECO (hold buffers, incremental global
-# route, detailed route of the changed nets) is not part of this stage: in R06
-# the detailed router, run on the loaded routed database, rerouted nets over
-# their kept wires and left about 900,000 violations, so the database passes
-# through unchanged and a remaining miss stays open.
+# steps. A repair round (hold buffers, incremental global route, detailed
+# route of the changed nets) is not part of this stage: both tries in R06 left
+# the detailed router with about 900,000 violations, and both had extracted
+# the database in memory first, which drops the router's patch wires. The
+# database therefore passes through as routing left it.
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# the database is copied as the router left it, because extraction drops the
+# router's patch wires from the database in memory
+file copy -force $::env(DDRS_ECO_FROM)/5_route.odb $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(DDRS_ECO_FROM)/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
+
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(DDRS_ECO_FROM)/5_route.odb
 read_sdc $::env(DDRS_ECO_FROM)/5_route.sdc
@@ -26,6 +32,3 @@ close $report
 report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $::env(REPORTS_DIR)/ddrs_eco.rpt
 report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} >> $::env(REPORTS_DIR)/ddrs_eco.rpt
 report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} >> $::env(REPORTS_DIR)/ddrs_eco.rpt
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

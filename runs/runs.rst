@@ -75,3 +75,14 @@ uncertainty. Overflow and DRC are counted only once the design is routed.
      - not routed
      - 14,419 before 5,153 hold buffers
      - balanced clock tree
+   * - R06
+     - f661216 (eco stage of 84f4937)
+     - 4
+     - global and detailed route, fill, GDS, whole ``signoff run``
+     - +43.5
+     - 0
+     - -14.9
+     - 0
+     - 0 (router); signoff: routing and drc fail
+     - 15,278
+     - first routed block
