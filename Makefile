@@ -9,7 +9,7 @@ STAGE_SETTINGS = --work $(WORK) --threads $(THREADS) --set TAPS=$(TAPS) $(if $(V
 RESULTS = $(WORK)/results/asap7/ddrs/base
 FINAL = $(WORK)/results/asap7/ddrs/eco
 
-.PHONY: synth floorplan place check-floorplan early cts clock-report grt route eco gds abstract check-targets xcheck signoff clean-flow
+.PHONY: synth floorplan place check-floorplan early cts clock-report grt route eco gds abstract views check-targets xcheck signoff clean-flow
 
 synth:
 	$(PYTHON) flow/stage.py synth $(STAGE_SETTINGS)
@@ -74,6 +74,14 @@ xcheck:
 # the hand-off abstract, with the reserved M7 tracks open
 abstract:
 	DDRS_ODB=$(FINAL)/6_final.odb DDRS_LEF=$(FINAL)/ddrs.lef openroad -no_init -exit -threads $(THREADS) scripts/write_abstract.tcl
+
+# Liberty timing views of the routed block, one session per corner
+views:
+	for corner in slow fast; do \
+	  make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) \
+	    FLOW_VARIANT=eco CORNERS=$$corner TAPS=$(TAPS) NUM_CORES=$(THREADS) RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
 
 # outline, pins and the M7 reservation on the routed database and the abstract
 check-targets:

@@ -78,6 +78,11 @@ routed block on a reserved track, and every reserved track open and every
 other M7 track covered in the abstract. The M7 pads of the power vias stand
 only on unreserved tracks.
 
+``make views`` writes the Liberty timing views ``ddrs_slow.lib`` and
+``ddrs_fast.lib`` of the routed block, one session a corner, from the final
+constraints without the input driving cell, so that a top adds its own
+drivers. They use the flow's extraction, which has a single RC corner.
+
 Power enters on the M8 and M9 mesh, which forms the block's power pins. The
 static IR drop of the block is held to 3% of the supply with 3 mW for each
 SRAM; the drop of the chip's grid down to the M9 pins adds to it and must be

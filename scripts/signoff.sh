@@ -11,6 +11,7 @@ source scripts/steps.sh
 # layout to GDS
 flow_step gds make gds WORK="$WORK" THREADS="$THREADS"
 flow_step abstract make abstract WORK="$WORK" THREADS="$THREADS"
+flow_step views make views WORK="$WORK" THREADS="$THREADS"
 
 # the project's own checks on the final database, netlist and abstract
 after_flow targets make check-targets WORK="$WORK" THREADS="$THREADS"
