@@ -86,3 +86,15 @@ uncertainty. Overflow and DRC are counted only once the design is routed.
      - 0 (router); signoff: routing and drc fail
      - 15,278
      - first routed block
+   * - R07
+     - ee4b39b
+     - 4
+     - clock tree with SRAM clock buffers, route with 15 ps hold margin, GDS,
+       whole ``signoff run --record``
+     - +83.1
+     - 0
+     - -4.0
+     - 0
+     - 0 (router and routing check); drc: power via stacks
+     - 15,359
+     - second routed block
