@@ -143,7 +143,23 @@ foreach net_name [expr {[llength $reserved] ? {VDD VSS} : {}}] {
     foreach sbox [$swire getWires] {
       if {![$sbox isVia]} {
         if {[$sbox getTechLayer] eq $m7} {
-          lappend failures "$net_name has an M7 wire at [$sbox xMin]"
+          # pdngen lengthens the M7 pad of a one-cut via stack by a short
+          # patch (DRCFILL) for the V7 end enclosure; such a patch stays off
+          # the reserved tracks like a pad. Any other M7 wire fails.
+          if {[$sbox getWireShapeType] ne "DRCFILL" ||
+              [$sbox getDX] > [$m7 getWidth] || [$sbox getDY] > 4 * [$m7 getWidth]} {
+            lappend failures "$net_name has an M7 wire at [$sbox xMin]"
+            continue
+          }
+          incr pads
+          set left [expr {[$sbox xMin] - $keep_off}]
+          set right [expr {[$sbox xMax] + $keep_off}]
+          set reservation_pitch [expr {[lindex $reserved 1] - $first_reserved}]
+          set track [expr {$first_reserved + (int(floor(double($left - $first_reserved) / $reservation_pitch)) + 1) * $reservation_pitch}]
+          if {$track < $right} {
+            lappend failures [format "%s M7 patch at (%.3f, %.3f) is on a reserved track" \
+              $net_name [expr {double([$sbox xMin]) / $dbu}] [expr {double([$sbox yMin]) / $dbu}]]
+          }
         }
         continue
       }
@@ -169,7 +185,7 @@ foreach net_name [expr {[llength $reserved] ? {VDD VSS} : {}}] {
     }
   }
 }
-puts "check_design: $pads M7 via pads of the power grid checked against [llength $reserved] reserved tracks"
+puts "check_design: $pads M7 via pads and patches of the power grid checked against [llength $reserved] reserved tracks"
 
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 49] {

@@ -93,54 +93,8 @@ foreach entry $::ddrs_sram_clocks {
 detailed_placement
 estimate_parasitics -placement
 
-# median clock arrival over a clock's registers, at the latest corner
-proc ddrs_median_arrival {clock step} {
-  set values {}
-  set index 0
-  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock"] {
-    if {$index % $step == 0} {
-      lappend values [get_property $pin arrival_max_rise]
-    }
-    incr index
-  }
-  set values [lsort -real $values]
-  return [lindex $values [expr {[llength $values] / 2}]]
-}
-
-set buffer_master [$db findMaster BUFx4f_ASAP7_75t_R]
-set port [$block findBTerm axil_clk]
-lassign [ddrs_centre [[lindex [$port getBPins] 0] getBBox]] bx by
-for {set stage 0} {$stage < 20} {incr stage} {
-  set target [ddrs_median_arrival clk 10]
-  set arrival [ddrs_median_arrival axil_clk 1]
-  set gap [expr {$target - $arrival}]
-  if {$stage > 0} {
-    set step [expr {$last_gap - $gap}]
-  } else {
-    set step 0
-  }
-  puts [format "clock_balance: axil_clk median %.1f ps, clk median %.1f ps, gap %.1f ps" $arrival $target $gap]
-  if {$gap <= 0 || ($stage > 0 && $gap < $step / 2)} {
-    break
-  }
-  set last_gap $gap
-  # a buffer between the port and everything it drove
-  set port_net [$port getNet]
-  set tree_net [odb::dbNet_create $block "axil_clk_balance_$stage"]
-  $tree_net setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $tree_net
-  }
-  set buffer [odb::dbInst_create $block $buffer_master "axil_clk_balance_buffer_$stage"]
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $tree_net
-  set core [$block getCoreArea]
-  $buffer setLocation [expr {min(max($bx, [$core xMin]), [$core xMax])}] \
-    [expr {min(max($by, [$core yMin]), [$core yMax])}]
-  $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
-}
-puts "clock_balance: $stage buffers at the axil_clk root"
+# axil_clk delayed at its root until its median arrival meets clk's
+source $::env(DDRS_FLOW_DIR)/axil_balance.tcl
+ddrs_balance_axil {} {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement

@@ -17,6 +17,7 @@ read_sdc $::env(DDRS_ECO_FROM)/5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 source $::env(DDRS_FLOW_DIR)/slack_report.tcl
+source $::env(DDRS_FLOW_DIR)/axil_balance.tcl
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -28,6 +29,7 @@ foreach corner {slow fast} {
 set report [open $::env(REPORTS_DIR)/ddrs_eco.rpt w]
 puts $report "routed database, extracted parasitics"
 write_slack_summary $report
+puts $report [format "clk median arrival less axil_clk's at the latest corner: %.1f ps" [ddrs_axil_gap]]
 close $report
 report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $::env(REPORTS_DIR)/ddrs_eco.rpt
 report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} >> $::env(REPORTS_DIR)/ddrs_eco.rpt

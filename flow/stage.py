@@ -41,19 +41,22 @@ STAGES = {
     },
     "cts": {
         "steps": ["do-4_1_cts", "do-4_cts"],
-        "scripts": ["cts_prepare.tcl", "cts_repair.tcl", "clock_balance.tcl", "scan_reorder.tcl", "slack_report.tcl"],
+        "scripts": ["cts_prepare.tcl", "cts_repair.tcl", "clock_balance.tcl", "axil_balance.tcl", "scan_reorder.tcl",
+                    "slack_report.tcl"],
         "results": ["3_place.odb", "3_place.sdc"],
         "outputs": ["4_cts.odb", "4_cts.sdc", "scan_chains_cts.json"],
     },
     "grt": {
         "steps": ["do-5_1_grt"],
-        "scripts": ["fastroute.tcl", "grt_report.tcl", "slack_report.tcl"],
+        "scripts": ["fastroute.tcl", "grt_prepare.tcl", "axil_balance.tcl", "grt_report.tcl", "slack_report.tcl"],
         "results": ["4_cts.odb", "4_cts.sdc"],
         "outputs": ["5_1_grt.odb", "5_1_grt.sdc"],
-        # Hold is repaired after global routing with 15 ps of margin over both
+        # Hold is repaired after global routing with 25 ps of margin over both
         # corners, and slew with 20%: extraction after detailed routing took up
-        # to 21 ps of hold and pushed scan-enable slews over the limit (R06).
-        "settings": {"FASTROUTE_TCL": "$(DDRS_FLOW_DIR)/fastroute.tcl", "HOLD_SLACK_MARGIN": "15",
+        # to 21 ps of hold and pushed scan-enable slews over the limit (R06);
+        # with 15 ps, 11.2 ps of hold slack at global routing came to -5.4 ps
+        # extracted (R07), and a block loses 4 to 6 ps more in a top's timing.
+        "settings": {"FASTROUTE_TCL": "$(DDRS_FLOW_DIR)/fastroute.tcl", "HOLD_SLACK_MARGIN": "25",
                      "SLEW_MARGIN": "20"},
     },
     "route": {
@@ -68,7 +71,7 @@ STAGES = {
     "eco": {
         "variant": "eco",
         "steps": ["run"],
-        "scripts": ["eco.tcl", "slack_report.tcl"],
+        "scripts": ["eco.tcl", "slack_report.tcl", "axil_balance.tcl"],
         "results": ["base/5_route.odb", "base/5_route.sdc"],
         "outputs": ["5_route.odb", "5_route.sdc"],
         "settings": {"RUN_SCRIPT": "$(DDRS_FLOW_DIR)/eco.tcl", "RUN_LOG_NAME_STEM": "5_4_eco",

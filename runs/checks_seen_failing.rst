@@ -69,3 +69,8 @@ The bad inputs were made in scratch copies and are not kept.
    * - ``scripts/write_abstract.tcl``
      - the database before the power grid, with no M7 obstruction
      - an error, and no abstract written
+   * - ``scripts/check_floorplan.py`` (M7 power pads and patches)
+     - a copy of the placed database of R08 with one DRCFILL patch of the
+       power grid's M5-to-M8 via stacks put on a reserved M7 track
+     - "3199 M7 via pads and patches of the power grid, 1 on reserved
+       tracks: VDD patch at (110.208, 169.773)", exit 1

@@ -270,8 +270,19 @@ def check_floorplan(results, placed, checks):
         for swire in net.getSWires():
             for sbox in swire.getWires():
                 if not sbox.isVia():
-                    if sbox.getTechLayer().getName() == TOP_SIGNAL_LAYER:
+                    if sbox.getTechLayer().getName() != TOP_SIGNAL_LAYER:
+                        continue
+                    # pdngen lengthens the M7 pad of a one-cut via stack by a
+                    # short DRCFILL patch; it keeps off the reserved tracks
+                    # like a pad, and any other M7 wire fails
+                    if sbox.getWireShapeType() != "DRCFILL" or sbox.getDX() > m7.getWidth() \
+                            or sbox.getDY() > 4 * m7.getWidth():
                         bad_pads.append(f"{net_name} M7 wire")
+                        continue
+                    pads += 1
+                    left, right = sbox.xMin() - keep_off, sbox.xMax() + keep_off
+                    if any(left < track < right for track in reserved):
+                        bad_pads.append(f"{net_name} patch at ({sbox.xMin() / dbu:.3f}, {sbox.yMin() / dbu:.3f})")
                     continue
                 via = sbox.getTechVia() or sbox.getBlockVia()
                 via_x, via_y = sbox.getViaXY()
@@ -283,7 +294,7 @@ def check_floorplan(results, placed, checks):
                     if any(left < track < right for track in reserved):
                         bad_pads.append(f"{net_name} pad at ({via_x / dbu:.3f}, {via_y / dbu:.3f})")
     checks.record("M7 power pads", pads > 0 and not bad_pads,
-                  f"{pads} M7 via pads of the power grid, {len(bad_pads)} on reserved tracks"
+                  f"{pads} M7 via pads and patches of the power grid, {len(bad_pads)} on reserved tracks"
                   + (f": {', '.join(bad_pads[:5])}" if bad_pads else ""))
     return placed_db
 
