@@ -3,14 +3,20 @@
 # registers exchange data both ways; the axil_clk registers should see the
 # clock when the clk registers do. The root of axil_clk gets a chain of BUFx4f
 # between the port and the tree, one buffer more or less at a time, until the
-# gap between the two median arrivals is as small as one buffer allows.
+# gap between the two median arrivals comes as close to the lead below as one
+# buffer allows.
 #
-# The tree stage balances with placement parasitics and clock wires estimated
-# on M5. After routing, the clk registers saw the clock 50 ps earlier at SS
-# than that estimate and the axil_clk registers only 8 ps earlier, since the
-# axil_clk root is mostly buffer delay (R07: 43 ps late at SS). Global routing
-# balances again with the router's parasitics, which follow the layers that
-# the clock wires take (grt_prepare.tcl).
+# The balance runs with placement parasitics and clock wires estimated on M5,
+# before any routing. Those estimates overstate the clk tree's wire delay:
+# after routing and extraction the clk registers saw the clock 50 ps earlier
+# at SS than estimated and the axil_clk registers, whose root is mostly buffer
+# delay, only 8 ps earlier, so a balance to equal estimates left axil_clk
+# 43 ps late at SS (R07). Global routing's parasitics gave the same balance
+# as placement's (a trial of this flow: a gap of 1.0 ps against 3.4). The balance
+# therefore aims the estimated axil_clk median 43 ps ahead of clk's
+# (ddrs_axil_lead), the routed gap of R07; the grt and eco reports give the
+# gap that each run reaches, to check this figure against.
+set ::ddrs_axil_lead 43.0
 
 # median clock arrival over a clock's registers, at the latest corner
 proc ddrs_median_arrival {clock step} {
@@ -94,11 +100,11 @@ proc ddrs_axil_remove_buffer {} {
   odb::dbNet_destroy $tree_net
 }
 
-# Adds buffers while axil_clk is early and removes them while it is late, and
-# undoes the last step if it widened the gap. before and after are scripts run
-# around each change (parasitics, incremental routing).
-proc ddrs_balance_axil {before after} {
-  set gap [ddrs_axil_gap]
+# Adds buffers while axil_clk is further ahead of clk than the lead and removes
+# them while it is less far ahead, and undoes the last step if it took the gap
+# further from the lead. before and after are scripts run around each change.
+proc ddrs_balance_axil {before after lead} {
+  set gap [expr {[ddrs_axil_gap] - $lead}]
   for {set round 0} {$round < 20} {incr round} {
     if {$gap > 0} {
       set change add
@@ -112,14 +118,14 @@ proc ddrs_balance_axil {before after} {
     uplevel #0 $before
     ddrs_axil_${change}_buffer
     uplevel #0 $after
-    set new_gap [ddrs_axil_gap]
+    set new_gap [expr {[ddrs_axil_gap] - $lead}]
     puts "axil_balance: one buffer [expr {$change eq "add" ? "added" : "removed"}]"
     if {abs($new_gap) >= abs($gap)} {
       uplevel #0 $before
       ddrs_axil_${undo}_buffer
       uplevel #0 $after
       puts "axil_balance: the gap widened, one buffer [expr {$undo eq "add" ? "added" : "removed"}] again"
-      set gap [ddrs_axil_gap]
+      set gap [expr {[ddrs_axil_gap] - $lead}]
       break
     }
     set gap $new_gap
@@ -137,6 +143,7 @@ proc ddrs_balance_axil {before after} {
     }
     set inst $next
   }
-  puts [format "axil_balance: %d buffers at the axil_clk root, gap %.1f ps" $count $gap]
-  return $gap
+  puts [format "axil_balance: %d buffers at the axil_clk root, gap %.1f ps, %.1f ps from the lead of %.1f ps" \
+    $count [expr {$gap + $lead}] $gap $lead]
+  return [expr {$gap + $lead}]
 }

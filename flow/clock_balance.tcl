@@ -93,8 +93,9 @@ foreach entry $::ddrs_sram_clocks {
 detailed_placement
 estimate_parasitics -placement
 
-# axil_clk delayed at its root until its median arrival meets clk's
+# axil_clk delayed at its root until its median arrival comes the lead of
+# axil_balance.tcl ahead of clk's
 source $::env(DDRS_FLOW_DIR)/axil_balance.tcl
-ddrs_balance_axil {} {estimate_parasitics -placement}
+ddrs_balance_axil {} {estimate_parasitics -placement} $::ddrs_axil_lead
 detailed_placement
 estimate_parasitics -placement

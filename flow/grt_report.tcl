@@ -1,6 +1,7 @@
 # slack and routing figures after global routing and its repairs, with the
 # global router's parasitics
 source $::env(DDRS_FLOW_DIR)/slack_report.tcl
+source $::env(DDRS_FLOW_DIR)/axil_balance.tcl
 estimate_parasitics -global_routing
 set report [open $::env(REPORTS_DIR)/ddrs_grt.rpt w]
 write_slack_summary $report

@@ -48,7 +48,7 @@ STAGES = {
     },
     "grt": {
         "steps": ["do-5_1_grt"],
-        "scripts": ["fastroute.tcl", "grt_prepare.tcl", "axil_balance.tcl", "grt_report.tcl", "slack_report.tcl"],
+        "scripts": ["fastroute.tcl", "axil_balance.tcl", "grt_report.tcl", "slack_report.tcl"],
         "results": ["4_cts.odb", "4_cts.sdc"],
         "outputs": ["5_1_grt.odb", "5_1_grt.sdc"],
         # Hold is repaired after global routing with 25 ps of margin over both
