@@ -76,4 +76,8 @@ if {[info exists ::env(DDRS_FLOW_SDC)]} {
   set_multicycle_path 9 -hold -end -from [get_ports scan_en] -to [get_clocks clk]
   set_multicycle_path 5 -setup -end -from [get_ports scan_en] -to [get_clocks axil_clk]
   set_multicycle_path 4 -hold -end -from [get_ports scan_en] -to [get_clocks axil_clk]
+  # the flow repairs hold from the scan_in ports with 15 ps more than the
+  # sign-off modes ask, because extraction after routing took 16 ps of the
+  # slack that global routing left on those paths (R07)
+  set_input_delay {*}$core_clock -min -15 [get_ports {scan_in[*]}]
 }

@@ -51,12 +51,14 @@ STAGES = {
         "scripts": ["fastroute.tcl", "axil_balance.tcl", "grt_report.tcl", "slack_report.tcl"],
         "results": ["4_cts.odb", "4_cts.sdc"],
         "outputs": ["5_1_grt.odb", "5_1_grt.sdc"],
-        # Hold is repaired after global routing with 25 ps of margin over both
+        # Hold is repaired after global routing with 15 ps of margin over both
         # corners, and slew with 20%: extraction after detailed routing took up
-        # to 21 ps of hold and pushed scan-enable slews over the limit (R06);
-        # with 15 ps, 11.2 ps of hold slack at global routing came to -5.4 ps
-        # extracted (R07), and a block loses 4 to 6 ps more in a top's timing.
-        "settings": {"FASTROUTE_TCL": "$(DDRS_FLOW_DIR)/fastroute.tcl", "HOLD_SLACK_MARGIN": "25",
+        # to 21 ps of hold and pushed scan-enable slews over the limit (R06).
+        # With 15 ps the misses after extraction were the scan_in paths and the
+        # axil_clk crossing (R07); those get margins of their own (the flow's
+        # SDC, axil_balance.tcl), since a margin of 25 ps found 10,129 hold
+        # endpoints to repair at global routing (trial of d3494cd).
+        "settings": {"FASTROUTE_TCL": "$(DDRS_FLOW_DIR)/fastroute.tcl", "HOLD_SLACK_MARGIN": "15",
                      "SLEW_MARGIN": "20"},
     },
     "route": {

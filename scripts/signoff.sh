@@ -21,7 +21,7 @@ after_flow scan-shift-final python3 scripts/scan_shift_check.py --netlist "$fina
 step xcheck make xcheck
 
 # every check of the sign-off tool
-after_flow signoff signoff run signoff/ddrs.toml -D work="$WORK"
+after_flow signoff signoff run signoff/ddrs.toml -D work="$WORK" -j "$THREADS" --record
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
