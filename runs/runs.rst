@@ -98,3 +98,16 @@ uncertainty. Overflow and DRC are counted only once the design is routed.
      - 0 (router and routing check); drc: power via stacks
      - 15,359
      - second routed block
+   * - R08
+     - 200a2db
+     - 4
+     - one ``make signoff`` from a clean checkout: one-cut power stacks,
+       ``axil_clk`` lead of 43 ps, scan_in hold margin, GDS, whole
+       ``signoff run --record``
+     - +63.7
+     - 0
+     - +2.8
+     - 0
+     - 0 (router, routing check and drc on 83 of 414 windows); ir: VSS 23.6%
+     - 15,459
+     - whole build from a clean checkout
