@@ -104,9 +104,13 @@ checks:
   M5-to-M8 stacks on VDD and 410 on VSS: the six VSS M8 straps above
   y = 110 um have none. The M8 pitch of 10.752 um drifts 48 nm a period
   against the M6 pairs at 10.8 um, so those VSS straps come within 51 nm or
-  less of a VDD M6 strap, and pdngen places no stack there. An M6 pitch of
-  10.752 um keeps the two apart; it is not run yet (``signoff/pending``
-  ``ddrs:ir``).
+  less of a VDD M6 strap, and pdngen places no stack there. A scratch grid
+  on the same floorplan with the M6 pitch at 10.752 um gave 656 stacks on
+  each net, and the kit's deck on its stream (V4 to M9) found only the
+  markers that it finds inside the via cells themselves (V4.AUX.1,
+  V4.M5.AUX.2, V5.M6.AUX.2, V7.M8.AUX.2 at the cells' origin), as for the
+  grid of R08. That change has not been through the flow
+  (``signoff/pending`` ``ddrs:ir``).
 
 The whole ``make signoff`` took 187 minutes with 12 threads; it reported 7
 steps passed and 2 failed (vt-mix and signoff).
