@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by
-reviewers who had no part in it, and a second time later from the plan and the
-requirements alone. Each row gives the failing case that was shown, its
+The plan was checked against the requirements before design work, and a
+second time later from the plan and the requirements alone. Rows C1 to C5 come
+from the first build of the whole block from a clean checkout (run R08). Each
+row gives the failing case that was shown, its
 severity, the fix now in the specification or the reason for none, and the test
 or run that covers it.
 

@@ -36,14 +36,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export DDRS_UTILIZATION = 53
-export DDRS_ASPECT = 1.25
-export DDRS_CORE_MARGIN = 1.08
+# outline frozen with the RTL: 53% starting utilization at 1.25:1, margins of
+# 1.08 um, core top on the 2.16 um row and M4 grid
+export DIE_AREA = 0 0 220.590 176.472
+export CORE_AREA = 1.080 1.080 219.510 174.960
 export DDRS_SRAM_HALO = 2.0
 export DDRS_SRAM_CHANNEL = 11.0
 export DDRS_CLOCK_GAP = 10.0
 export DDRS_TAP_DISTANCE = 25
-export PRE_FLOORPLAN_TCL = $(DDRS_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(DDRS_FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(DDRS_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(DDRS_FLOW_DIR)/pdn.tcl

@@ -35,6 +35,9 @@ set m5_offset [expr {double($first_strap - [$core xMin]) / $dbu}]
 # gives the V7 cut its 11 nm end enclosure (V7.M7.EN.1 in the kit's rule
 # deck). The M8 pitch is 168 M6 tracks (10.752 um), and the first strap is
 # centred on the first M6 track at least 2.0 um above the core's south edge.
+# The M6 pairs take the same pitch: at any other pitch they drift against the
+# M8 straps, and pdngen leaves out every stack whose M6 pad would come near
+# the other net's M6 strap.
 set m6_offset 0.513
 set m6_tracks [[$block findTrackGrid [$tech findLayer M6]] getGridY]
 set m6_track_pitch [expr {[lindex $m6_tracks 1] - [lindex $m6_tracks 0]}]
@@ -51,7 +54,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing 0.072 -pitch 5.376 -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $m6_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m8_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M8 -width 1.0 -spacing [expr {$m8_pitch / 2 - 1.0}] -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}

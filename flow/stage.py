@@ -26,7 +26,7 @@ STAGES = {
     "floorplan": {
         "steps": ["do-2_1_floorplan", "do-2_2_floorplan_macro", "do-2_3_floorplan_tapcell",
                   "do-2_4_floorplan_pdn", "do-2_floorplan", "do-2_floorplan.sdc"],
-        "scripts": ["outline.tcl", "floorplan.tcl", "scan_swap.tcl", "tapcell.tcl", "pdn.tcl",
+        "scripts": ["floorplan.tcl", "scan_swap.tcl", "tapcell.tcl", "pdn.tcl",
                     "reserve_m7.tcl", "check_design.tcl"],
         "results": ["1_2_yosys.v", "1_synth.sdc"],
         "outputs": ["2_floorplan.odb", "2_floorplan.sdc"],

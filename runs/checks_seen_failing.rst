@@ -74,3 +74,17 @@ The bad inputs were made in scratch copies and are not kept.
        power grid's M5-to-M8 via stacks put on a reserved M7 track
      - "3199 M7 via pads and patches of the power grid, 1 on reserved
        tracks: VDD patch at (110.208, 169.773)", exit 1
+   * - ``scripts/check_floorplan.py`` (M5-to-M8 stacks)
+     - the placed database of R08, whose M6 pairs (10.8 um) drift against the
+       M8 straps (10.752 um)
+     - "6 with a gap of more than 10.752 um between stacks or core edges: y
+       110.672 um: 0 stacks, gap 218.4 um" for VSS, and "VDD 656, VSS 410",
+       exit 1; the floorplan of the next commit passed with 656 stacks on
+       each net
+   * - ``scripts/check_floorplan.py --routed`` (power pads, fill)
+     - a copy of the final database of R08 with one VSS M7 wire of pad size
+       centred on a reserved track
+     - "routed M7 power pads: 3198 M7 via pads and patches of the power grid,
+       1 on reserved tracks: VSS M7 wire", exit 1; the fill check has not
+       been seen to fail, because the ASAP7 flow writes no metal fill into
+       the database (0 fill shapes in R08)

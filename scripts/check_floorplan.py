@@ -25,6 +25,8 @@ ROW_CENTRE_TOLERANCE_UM = 1.0
 TOP_SIGNAL_LAYER = "M7"
 POWER_PIN_LAYERS = {"M8", "M9"}
 RESERVED_EVERY = 3
+STACK_GAP_UM = 10.752
+STACK_BALANCE = 0.05
 WEST = ["s_axis_*"]
 EAST = ["m_axis_*"]
 SOUTH_GAP = ["clk", "epoch"]
@@ -87,14 +89,96 @@ def overlaps(a, b):
     return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
 
 
+def via_layers(box):
+    via = box.getTechVia() or box.getBlockVia()
+    return via.getBottomLayer().getName(), via.getTopLayer().getName()
+
+
+def check_power_stacks(block, checks):
+    """M5-to-M8 stacks of each supply net, and their spread along every M8 strap"""
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    gap_limit = round(STACK_GAP_UM * dbu)
+    counts = {}
+    for net_name in ("VDD", "VSS"):
+        net = block.findNet(net_name)
+        if net is None:
+            checks.record(f"{net_name} stacks", False, "no such net")
+            continue
+        cuts = {}
+        straps = []
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    cuts.setdefault(via_layers(box), set()).add(tuple(box.getViaXY()))
+                elif box.getTechLayer().getName() == "M8" and box.getWireShapeType() == "STRIPE":
+                    straps.append(box)
+        stacks = cuts.get(("M7", "M8"), set()) & cuts.get(("M6", "M7"), set()) & cuts.get(("M5", "M6"), set())
+        counts[net_name] = len(stacks)
+        bare = []
+        for strap in sorted(straps, key=lambda box: box.yMin()):
+            xs = sorted(x for x, y in stacks if strap.yMin() <= y <= strap.yMax() and strap.xMin() <= x <= strap.xMax())
+            edges = [core.xMin()] + xs + [core.xMax()]
+            widest = max(right - left for left, right in zip(edges, edges[1:]))
+            if widest > gap_limit:
+                bare.append(f"y {(strap.yMin() + strap.yMax()) / 2 / dbu:.3f} um: {len(xs)} stacks, gap {widest / dbu:.1f} um")
+        checks.record(f"{net_name} M8 straps stacked", straps and not bare,
+                      f"{len(straps)} M8 straps, {len(bare)} with a gap of more than {STACK_GAP_UM} um between "
+                      f"stacks or core edges" + (f": {'; '.join(bare[:4])}" if bare else ""))
+    if len(counts) == 2:
+        low, high = sorted(counts.values())
+        checks.record("stack balance", low > 0 and (high - low) <= STACK_BALANCE * high,
+                      f"M5-to-M8 stacks: VDD {counts['VDD']}, VSS {counts['VSS']}, "
+                      f"at most {100 * STACK_BALANCE:.0f}% apart")
+
+
+def check_power_pads(block, tech, reserved, checks, label=""):
+    """M7 pads and patches of the power grid clear of the reserved tracks"""
+    dbu = block.getDbUnitsPerMicron()
+    m7 = tech.findLayer(TOP_SIGNAL_LAYER)
+    keep_off = m7.getWidth() // 2 + m7.getSpacing()
+    pads = 0
+    bad_pads = []
+    for net_name in ("VDD", "VSS"):
+        net = block.findNet(net_name)
+        if net is None:
+            bad_pads.append(f"{net_name} missing")
+            continue
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if not sbox.isVia():
+                    if sbox.getTechLayer().getName() != TOP_SIGNAL_LAYER:
+                        continue
+                    # pdngen lengthens the M7 pad of a one-cut via stack by a
+                    # short DRCFILL patch; it keeps off the reserved tracks
+                    # like a pad, and any other M7 wire fails
+                    if sbox.getWireShapeType() != "DRCFILL" or sbox.getDX() > m7.getWidth() \
+                            or sbox.getDY() > 4 * m7.getWidth():
+                        bad_pads.append(f"{net_name} M7 wire")
+                        continue
+                    pads += 1
+                    left, right = sbox.xMin() - keep_off, sbox.xMax() + keep_off
+                    if any(left < track < right for track in reserved):
+                        bad_pads.append(f"{net_name} patch at ({sbox.xMin() / dbu:.3f}, {sbox.yMin() / dbu:.3f})")
+                    continue
+                via = sbox.getTechVia() or sbox.getBlockVia()
+                via_x, via_y = sbox.getViaXY()
+                for shape in via.getBoxes():
+                    if shape.getTechLayer().getName() != TOP_SIGNAL_LAYER:
+                        continue
+                    pads += 1
+                    left, right = via_x + shape.xMin() - keep_off, via_x + shape.xMax() + keep_off
+                    if any(left < track < right for track in reserved):
+                        bad_pads.append(f"{net_name} pad at ({via_x / dbu:.3f}, {via_y / dbu:.3f})")
+    checks.record(f"{label}M7 power pads", pads > 0 and not bad_pads,
+                  f"{pads} M7 via pads and patches of the power grid, {len(bad_pads)} on reserved tracks"
+                  + (f": {', '.join(bad_pads[:5])}" if bad_pads else ""))
+
+
 def check_floorplan(results, placed, checks):
     # flow settings
-    settings = flow_settings(["DDRS_UTILIZATION", "DDRS_ASPECT", "DDRS_SRAM_HALO", "DDRS_SRAM_CHANNEL",
+    settings = flow_settings(["DDRS_SRAM_HALO", "DDRS_SRAM_CHANNEL",
                               "DDRS_CLOCK_GAP", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"])
-    checks.record("setting utilization", float(settings["DDRS_UTILIZATION"]) == UTILIZATION_PCT,
-                  f"DDRS_UTILIZATION = {settings['DDRS_UTILIZATION']}, target {UTILIZATION_PCT}")
-    checks.record("setting aspect", float(settings["DDRS_ASPECT"]) == ASPECT,
-                  f"DDRS_ASPECT = {settings['DDRS_ASPECT']}, target {ASPECT}")
     channel = float(settings["DDRS_SRAM_CHANNEL"])
     checks.record("setting channel", CHANNEL_UM[0] <= channel <= CHANNEL_UM[1],
                   f"DDRS_SRAM_CHANNEL = {channel} um, target {CHANNEL_UM[0]} to {CHANNEL_UM[1]} um")
@@ -245,6 +329,9 @@ def check_floorplan(results, placed, checks):
     checks.record("power pin layers", power_layers == POWER_PIN_LAYERS,
                   f"supply pins on {', '.join(sorted(power_layers)) or 'nothing'}, target {', '.join(sorted(POWER_PIN_LAYERS))}")
 
+    # power grid
+    check_power_stacks(block, checks)
+
     # M7 reservation
     m7 = tech.findLayer(TOP_SIGNAL_LAYER)
     tracks = block.findTrackGrid(m7).getGridX()
@@ -258,44 +345,7 @@ def check_floorplan(results, placed, checks):
                 for box in found.values())
     checks.record("M7 reservation", set(found) == wanted and exact,
                   f"{len(found)} track-wide obstructions across the die for {len(wanted)} reserved of {len(tracks)} M7 tracks")
-    keep_off = m7.getWidth() // 2 + m7.getSpacing()
-    reserved = sorted(wanted)
-    pads = 0
-    bad_pads = []
-    for net_name in ("VDD", "VSS"):
-        net = block.findNet(net_name)
-        if net is None:
-            bad_pads.append(f"{net_name} missing")
-            continue
-        for swire in net.getSWires():
-            for sbox in swire.getWires():
-                if not sbox.isVia():
-                    if sbox.getTechLayer().getName() != TOP_SIGNAL_LAYER:
-                        continue
-                    # pdngen lengthens the M7 pad of a one-cut via stack by a
-                    # short DRCFILL patch; it keeps off the reserved tracks
-                    # like a pad, and any other M7 wire fails
-                    if sbox.getWireShapeType() != "DRCFILL" or sbox.getDX() > m7.getWidth() \
-                            or sbox.getDY() > 4 * m7.getWidth():
-                        bad_pads.append(f"{net_name} M7 wire")
-                        continue
-                    pads += 1
-                    left, right = sbox.xMin() - keep_off, sbox.xMax() + keep_off
-                    if any(left < track < right for track in reserved):
-                        bad_pads.append(f"{net_name} patch at ({sbox.xMin() / dbu:.3f}, {sbox.yMin() / dbu:.3f})")
-                    continue
-                via = sbox.getTechVia() or sbox.getBlockVia()
-                via_x, via_y = sbox.getViaXY()
-                for shape in via.getBoxes():
-                    if shape.getTechLayer().getName() != TOP_SIGNAL_LAYER:
-                        continue
-                    pads += 1
-                    left, right = via_x + shape.xMin() - keep_off, via_x + shape.xMax() + keep_off
-                    if any(left < track < right for track in reserved):
-                        bad_pads.append(f"{net_name} pad at ({via_x / dbu:.3f}, {via_y / dbu:.3f})")
-    checks.record("M7 power pads", pads > 0 and not bad_pads,
-                  f"{pads} M7 via pads and patches of the power grid, {len(bad_pads)} on reserved tracks"
-                  + (f": {', '.join(bad_pads[:5])}" if bad_pads else ""))
+    check_power_pads(block, tech, reserved=sorted(wanted), checks=checks)
     return placed_db
 
 
@@ -387,6 +437,13 @@ def check_routing(db, checks):
                   + (f": {', '.join((touching + crowding)[:5])}" if touching or crowding else ""))
     checks.record("routed layers", not high, f"{len(high)} signal wire shapes above {TOP_SIGNAL_LAYER}"
                   + (f": {', '.join(high[:5])}" if high else ""))
+
+    # the power grid and any metal fill keep off the reserved tracks in the final layout too
+    check_power_pads(block, db.getTech(), reserved, checks, label="routed ")
+    fills = [fill.getRect() for fill in block.getFills() if fill.getTechLayer().getName() == TOP_SIGNAL_LAYER]
+    blocked = [rect for rect in fills if near_track(rect.xMin(), rect.xMax(), reserved, half_width + m7.getSpacing())]
+    checks.record("routed M7 fill", not blocked,
+                  f"{len(fills)} M7 fill shapes, {len(blocked)} within {m7.getSpacing() / dbu:.3f} um of a reserved track")
 
 
 def read_abstract(path, name, dbu):

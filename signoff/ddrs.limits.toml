@@ -82,3 +82,9 @@ max = 256
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline fixed at RTL freeze: die 220.59 x 176.47 um (1.25:1), 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 38900
+max = 38960
