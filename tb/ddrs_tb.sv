@@ -11,6 +11,9 @@ module ddrs_tb;
   localparam int RESPONSE_TIMEOUT = 64;
   localparam int FIRST_OUTPUT_TIMEOUT = 1024;
   localparam int ERROR_LIMIT = 20;
+  localparam int SRAM_COUNT = 8;
+  localparam int SRAM_RESET_GRACE = 3;
+  localparam int SRAM_FIRST_READ = 37;
   localparam logic [31:0] EMPTY_WORD = 32'hffff_ffff;
   localparam logic [95:0] EMPTY_LINE = {96{1'b1}};
 
@@ -115,6 +118,12 @@ module ddrs_tb;
   int  last_output_cycle;
   int  skipped;
   bit  late_output_reported;
+
+  // sram selects, as each sram model sampled them at its last clock edge
+  bit  sram_judged = 1'b0;
+  int  sram_lock = -1;
+  int  sram_slot [$];
+  bit  slot_taken [SRAM_COUNT] = '{default: 1'b0};
 
   // axi4-lite master
   bit          axil_reset_seen;
@@ -456,6 +465,9 @@ module ddrs_tb;
   endfunction
 
   task automatic close_stream();
+    if (sram_slot.size() != SRAM_COUNT) begin
+      fail($sformatf("%0d SRAM models reported their pins, the design has %0d", sram_slot.size(), SRAM_COUNT));
+    end
     if (sample_index < sample_count && !is_marker(sample_index)) begin
       if (interrupted) begin
         skip_interrupted();
@@ -471,6 +483,68 @@ module ddrs_tb;
         fail("the workload produced fewer than two outputs in its final segment");
       end else begin
         $display("FIGURE cycles_per_output %.3f", real'(last_output_cycle - segment_start) / real'(segment_outputs - 1));
+      end
+    end
+  endtask
+
+  // sram selects
+  task automatic check_srams(int t);
+    int since;
+    int step;
+    bit selected;
+    bit writing;
+    bit want_select;
+    bit want_write;
+    string access;
+    string moment;
+    while (sram_slot.size() < fakeram_256x64_pins::count) begin
+      sram_slot.push_back(-1);
+    end
+    if (!sram_judged) begin
+      return;
+    end
+    since = sram_lock < 0 ? -1 : t - sram_lock - SRAM_FIRST_READ;
+
+    for (int i = 0; i < sram_slot.size(); i++) begin
+      selected = fakeram_256x64_pins::select[i];
+      writing = fakeram_256x64_pins::write[i];
+
+      // the first read after lock gives the subband slot of this sram
+      if (sram_slot[i] < 0 && since >= 0 && since < SRAM_COUNT && selected && !writing) begin
+        if (slot_taken[since]) begin
+          fail($sformatf("SRAM instance %0d made its first read at cycle %0d, in the slot of another SRAM", i, t));
+        end
+        sram_slot[i] = since;
+        slot_taken[since] = 1'b1;
+      end
+
+      if (sram_slot[i] < 0) begin
+        want_select = 1'b0;
+        want_write = 1'b0;
+        if (since == SRAM_COUNT) begin
+          fail($sformatf("SRAM instance %0d made no read between %0d and %0d cycles after lock at cycle %0d", i, SRAM_FIRST_READ,
+                         SRAM_FIRST_READ + SRAM_COUNT - 1, sram_lock));
+        end
+      end else begin
+        step = since - sram_slot[i];
+        want_select = step >= 0 && (step % 8 == 0 || step % 8 == 2 || step % 8 == 3 || step % 16 == 1);
+        want_write = step >= 0 && step % 16 == 1;
+      end
+
+      if (selected != want_select || (selected && writing != want_write)) begin
+        if (!selected) begin
+          access = "not selected";
+        end else if (writing) begin
+          access = "written";
+        end else begin
+          access = "read";
+        end
+        if (sram_lock < 0) begin
+          moment = "while the path is idle";
+        end else begin
+          moment = $sformatf("%0d cycles after lock at cycle %0d", t - sram_lock, sram_lock);
+        end
+        fail($sformatf("SRAM instance %0d %s at cycle %0d, %s", i, access, t, moment));
       end
     end
   endtask
@@ -801,6 +875,9 @@ module ddrs_tb;
         @(negedge clk);
       end
       cycle = t;
+      if (t > 0) begin
+        check_srams(t - 1);
+      end
       in_tail = t >= run_cycles;
       if (in_tail && !busy && line >= line_count && stream_settled()) begin
         break;
@@ -822,6 +899,8 @@ module ddrs_tb;
         capture_between(t);
       end
       check_stream(t, in_tail);
+      sram_judged = stream_state != UNJUDGED && t - core_reset_start >= SRAM_RESET_GRACE;
+      sram_lock = stream_state == LOCKED || stream_state == STREAMING ? lock_cycle : -1;
     end
 
     close_stream();
