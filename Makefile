@@ -9,7 +9,7 @@ STAGE_SETTINGS = --work $(WORK) --threads $(THREADS) --set TAPS=$(TAPS) $(if $(V
 RESULTS = $(WORK)/results/asap7/ddrs/base
 FINAL = $(WORK)/results/asap7/ddrs/eco
 
-.PHONY: synth floorplan place check-floorplan early cts clock-report grt route eco gds abstract views check-targets xcheck signoff clean-flow
+.PHONY: synth floorplan place check-floorplan early cts clock-report grt route eco vt gds abstract views sdc handoff check-targets xcheck signoff clean-flow
 
 synth:
 	$(PYTHON) flow/stage.py synth $(STAGE_SETTINGS)
@@ -64,7 +64,10 @@ route: grt
 eco: route
 	$(PYTHON) flow/stage.py eco $(STAGE_SETTINGS)
 
-gds: eco
+vt: eco
+	$(PYTHON) flow/stage.py vt $(STAGE_SETTINGS)
+
+gds: vt
 	$(PYTHON) flow/stage.py final $(STAGE_SETTINGS)
 
 # four-state simulation in Icarus, no control output unknown after reset
@@ -82,6 +85,14 @@ views:
 	    FLOW_VARIANT=eco CORNERS=$$corner TAPS=$(TAPS) NUM_CORES=$(THREADS) RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
+
+# the sign-off constraints of each mode, with the port budgets resolved on the routed block
+sdc:
+	WORK=$(WORK) THREADS=$(THREADS) TAPS=$(TAPS) bash scripts/handoff.sh sdc
+
+# every hand-off view of one build in $(WORK)/handoff; fails if any is missing or stale
+handoff:
+	WORK=$(WORK) THREADS=$(THREADS) TAPS=$(TAPS) bash scripts/handoff.sh collect
 
 # outline, pins and the M7 reservation on the routed database and the abstract
 check-targets:

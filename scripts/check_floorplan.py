@@ -446,65 +446,32 @@ def check_routing(db, checks):
                   f"{len(fills)} M7 fill shapes, {len(blocked)} within {m7.getSpacing() / dbu:.3f} um of a reserved track")
 
 
-def read_abstract(path, name, dbu):
-    tokens = re.sub(r"#[^\n]*", " ", path.read_text()).replace(";", " ; ").split()
-    starts = [i + 2 for i in range(len(tokens) - 1) if tokens[i] == "MACRO" and tokens[i + 1] == name]
-    if len(starts) != 1:
-        raise ValueError(f"{path} holds {len(starts)} macros {name}")
-    macro = {"size": None, "origin": (0, 0), "pins": {}, "obstructions": [], "unread": []}
-    position = starts[0]
-    pin = None
-    in_port = in_obstruction = False
-    layer = None
-    while True:
-        word = tokens[position]
-        if word == "END":
-            if in_port:
-                in_port = False
-                position += 1
-            elif pin is not None:
-                pin = None
-                position += 2
-            elif in_obstruction:
-                in_obstruction = False
-                position += 1
-            elif tokens[position + 1] == name:
-                return macro
-            else:
-                raise ValueError(f"{path}: END {tokens[position + 1]} outside a pin")
-            continue
-        if word == "PIN":
-            pin = {"use": "SIGNAL", "shapes": []}
-            macro["pins"][tokens[position + 1]] = pin
-            position += 2
-            continue
-        if word in ("PORT", "OBS"):
-            in_port = word == "PORT"
-            in_obstruction = word == "OBS"
-            layer = None
-            position += 1
-            continue
-
-        end = tokens.index(";", position)
-        statement = tokens[position:end]
-        position = end + 1
-        if word == "SIZE":
-            macro["size"] = (round(float(statement[1]) * dbu), round(float(statement[3]) * dbu))
-        elif word == "ORIGIN":
-            macro["origin"] = tuple(round(float(value) * dbu) for value in statement[1:3])
-        elif word == "USE" and pin is not None:
-            pin["use"] = statement[1]
-        elif word == "LAYER":
-            layer = statement[1]
-        elif word == "RECT" and layer is not None and (in_port or in_obstruction):
-            values = [round(float(value) * dbu) for value in statement[-4:]]
-            rect = (min(values[0], values[2]), min(values[1], values[3]), max(values[0], values[2]), max(values[1], values[3]))
-            if in_port:
-                pin["shapes"].append((layer, rect))
-            else:
-                macro["obstructions"].append((layer, rect))
-        elif word in ("RECT", "POLYGON", "VIA", "PATH"):
-            macro["unread"].append(" ".join(statement))
+def read_abstract(path, name, db):
+    # OpenROAD's own LEF reader, as a top would read the abstract, into a
+    # library of its own beside the block
+    library = odb.read_lef(db, str(path))
+    master = library.findMaster(name) if library is not None else None
+    if master is None:
+        raise ValueError(f"{path} holds no macro {name}")
+    macro = {"size": (master.getWidth(), master.getHeight()), "origin": tuple(master.getOrigin()),
+             "pins": {}, "obstructions": [], "unread": []}
+    for mterm in master.getMTerms():
+        pin = {"use": mterm.getSigType(), "shapes": []}
+        macro["pins"][mterm.getName()] = pin
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                if box.isVia():
+                    macro["unread"].append(f"VIA in pin {mterm.getName()}")
+                else:
+                    pin["shapes"].append((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+            macro["unread"] += [f"POLYGON in pin {mterm.getName()}" for _ in mpin.getPolygonGeometry()]
+    for box in master.getObstructions():
+        if box.isVia():
+            macro["unread"].append("VIA in OBS")
+        else:
+            macro["obstructions"].append((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    macro["unread"] += ["POLYGON in OBS" for _ in master.getPolygonObstructions()]
+    return macro
 
 
 def check_abstract(path, db, checks):
@@ -519,7 +486,7 @@ def check_abstract(path, db, checks):
     free = [x for index, x in enumerate(tracks) if index % RESERVED_EVERY]
     if not path.is_file():
         raise FileNotFoundError(f"{path} is missing")
-    macro = read_abstract(path, block.getName(), dbu)
+    macro = read_abstract(path, block.getName(), db)
 
     # outline and pins
     size = macro["size"]
@@ -545,6 +512,7 @@ def check_abstract(path, db, checks):
     if unread:
         checks.record("abstract M7 reserved tracks", False, f"cannot run, {len(unread)} shapes not read, first {unread[0]}")
         checks.record("abstract M7 cover", False, f"cannot run, {len(unread)} shapes not read")
+        checks.record("abstract power pins", False, f"cannot run, {len(unread)} shapes not read")
         return
     obstructions = [rect for layer, rect in macro["obstructions"] if layer == TOP_SIGNAL_LAYER]
     pin_shapes = [rect for pin in pins.values() for layer, rect in pin["shapes"] if layer == TOP_SIGNAL_LAYER]
@@ -585,6 +553,21 @@ def check_abstract(path, db, checks):
                   f"{len(free) - len(short)} of {len(free)} unreserved tracks fully obstructed outside M7 pins, "
                   f"{100.0 * fraction:.3f}% of their length"
                   + (f", least {100.0 * min(short)[0]:.3f}% at x {min(short)[1] / dbu:.3f} um" if short else ""))
+
+    # power pins of M8 and M9, open to the top's vias
+    routed = {(bterm.getName(), box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+              for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND")
+              for bpin in bterm.getBPins() for box in bpin.getBoxes()
+              if box.getTechLayer().getName() in POWER_PIN_LAYERS}
+    shown = {(name, layer, rect) for name, pin in supplies.items() for layer, rect in pin["shapes"]
+             if layer in POWER_PIN_LAYERS}
+    covered = [(name, layer, rect) for name, layer, rect in sorted(shown)
+               if any(other == layer and overlaps(rect, cover) for other, cover in macro["obstructions"])]
+    layers = {layer for _, layer, _ in shown}
+    checks.record("abstract power pins", shown == routed and layers == POWER_PIN_LAYERS and not covered,
+                  f"{len(shown)} supply pin shapes on {', '.join(sorted(layers)) or 'nothing'}, "
+                  f"{len(shown & routed)} of {len(routed)} of the routed grid, {len(covered)} under an obstruction"
+                  + (f", first {covered[0][0]} on {covered[0][1]} at y {covered[0][2][1] / dbu:.3f} um" if covered else ""))
 
 def main():
     parser = argparse.ArgumentParser()

@@ -15,6 +15,7 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("odb")
+parser.add_argument("--report", help="a copy of the result lines, kept as a hand-off view")
 arguments = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -43,10 +44,16 @@ if total == 0:
     sys.exit(1)
 
 share = {flavour: 100.0 * count / total for flavour, count in counts.items()}
-print(f"vt_mix: {total} logic cells in {arguments.odb}")
-print(f"vt_mix: SLVT {counts['SL']:6d}  {share['SL']:5.1f}%  (at most {SLVT_MAX_PCT}%)")
-print(f"vt_mix: LVT  {counts['L']:6d}  {share['L']:5.1f}%")
-print(f"vt_mix: RVT  {counts['R']:6d}  {share['R']:5.1f}%  (at least {RVT_MIN_PCT}%)")
 good = share["SL"] <= SLVT_MAX_PCT and share["R"] >= RVT_MIN_PCT
-print(f"vt_mix: {'PASS' if good else 'FAIL'}")
+lines = [
+    f"vt_mix: {total} logic cells in {arguments.odb}",
+    f"vt_mix: SLVT {counts['SL']:6d}  {share['SL']:5.1f}%  (at most {SLVT_MAX_PCT}%)",
+    f"vt_mix: LVT  {counts['L']:6d}  {share['L']:5.1f}%",
+    f"vt_mix: RVT  {counts['R']:6d}  {share['R']:5.1f}%  (at least {RVT_MIN_PCT}%)",
+    f"vt_mix: {'PASS' if good else 'FAIL'}",
+]
+print("\n".join(lines))
+if arguments.report:
+    with open(arguments.report, "w") as report:
+        report.write("\n".join(lines) + "\n")
 sys.exit(0 if good else 1)
