@@ -68,16 +68,28 @@ STAGES = {
         "outputs": ["5_route.odb", "5_route.sdc"],
         "settings": {"FASTROUTE_TCL": "$(DDRS_FLOW_DIR)/fastroute.tcl"},
     },
-    # the timing ECO and the final steps run in a flow variant of their own,
-    # so that the routed database of the base variant stays as routing left it
+    # the timing ECO, the Vt recovery and the final steps run in a flow
+    # variant of their own, so that the routed database of the base variant
+    # stays as routing left it
     "eco": {
         "variant": "eco",
         "steps": ["run"],
-        "scripts": ["eco.tcl", "slack_report.tcl", "axil_balance.tcl"],
+        "scripts": ["eco.tcl", "eco_extract.tcl", "eco_repair.tcl", "eco_route.tcl", "fastroute.tcl",
+                    "slack_report.tcl", "axil_balance.tcl"],
         "results": ["base/5_route.odb", "base/5_route.sdc"],
-        "outputs": ["5_route.odb", "5_route.sdc"],
+        "outputs": ["5_4_eco.odb", "5_4_eco.sdc", "5_4_eco.spef"],
         "settings": {"RUN_SCRIPT": "$(DDRS_FLOW_DIR)/eco.tcl", "RUN_LOG_NAME_STEM": "5_4_eco",
                      "DDRS_ECO_FROM": "$(WORK_HOME)/results/asap7/ddrs/base"},
+    },
+    # leakage recovery by Vt swaps on the repaired database, no new routing
+    "vt": {
+        "variant": "eco",
+        "steps": ["run"],
+        "scripts": ["vt_recover.tcl"],
+        "constraints": ["ddrs_func.sdc", "ddrs_shift.sdc"],
+        "results": ["5_4_eco.odb", "5_4_eco.sdc", "5_4_eco.spef"],
+        "outputs": ["5_route.odb", "5_route.sdc"],
+        "settings": {"RUN_SCRIPT": "$(DDRS_FLOW_DIR)/vt_recover.tcl", "RUN_LOG_NAME_STEM": "5_5_vt"},
     },
     "final": {
         "variant": "eco",
@@ -131,7 +143,7 @@ def input_hash(stage, work, overrides, results):
     digest = hashlib.sha256()
     settings = stage_settings(stage, work, overrides)
     digest.update(json.dumps([stage, STAGES[stage], sorted(settings.items()), tool_versions()]).encode())
-    files = [PROJECT / "constraints" / "ddrs_flow.sdc"]
+    files = [PROJECT / "constraints" / name for name in ["ddrs_flow.sdc"] + STAGES[stage].get("constraints", [])]
     files += [FLOW / name for name in STAGES[stage]["scripts"]]
     files += [results.parent / name if "/" in name else results / name for name in STAGES[stage]["results"]]
     if stage == "synth":

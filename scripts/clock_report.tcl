@@ -1,5 +1,6 @@
-# Clock skew and insertion delay at the registers of each clock, and at the
-# registers that face the block's ports, for the one corner that is loaded.
+# Clock skew and insertion delay at the registers of each clock, at the
+# registers that face the block's ports and behind each clock gate, for the
+# one corner that is loaded.
 #
 # Run inside the flow's environment on a database after the clock tree:
 #   make clock-report   (both corners, one session each)
@@ -122,5 +123,62 @@ foreach clock {clk axil_clk} {
     puts $report "$clock port registers: none"
   }
 }
+
+# Gated branches: the registers behind each clock gate against the ungated
+# registers of the same clock, with the three earliest and latest branches.
+proc branch_arrivals {clock} {
+  set groups [dict create]
+  set queue [list [list [get_nets $clock] ungated]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net gate
+    set queue [lrange $queue 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        set below [expr {[string match ICG* $master] ? [get_full_name $cell] : $gate}]
+        set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {$next ne ""} {
+          lappend queue [list $next $below]
+        }
+      } elseif {[get_property $pin is_register_clock] && ![string match fakeram* $master]} {
+        dict lappend groups $gate $pin
+      }
+    }
+  }
+  return $groups
+}
+foreach clock {clk axil_clk} {
+  set groups [branch_arrivals $clock]
+  set ungated [arrivals [dict get $groups ungated]]
+  summary $report "$clock ungated registers" $ungated
+  set target [lindex $ungated [expr {[llength $ungated] / 2}]]
+  set rows {}
+  dict for {gate pins} $groups {
+    if {$gate ne "ungated"} {
+      set values [arrivals $pins]
+      lappend rows [list [expr {[lindex $values [expr {[llength $values] / 2}]] - $target}] [llength $values] \
+        [lindex $values 0] [lindex $values end] $gate]
+    }
+  }
+  set rows [lsort -real -index 0 $rows]
+  set outside 0
+  foreach row $rows {
+    if {abs([lindex $row 0]) > 10.0} {
+      incr outside
+    }
+  }
+  puts $report [format "%s gated branches %d, %d with a median more than 10 ps from the ungated median" \
+    $clock [llength $rows] $outside]
+  set shown [lsort -unique -integer [list 0 1 2 [expr {[llength $rows] - 3}] [expr {[llength $rows] - 2}] [expr {[llength $rows] - 1}]]]
+  foreach index $shown {
+    if {$index < 0 || $index >= [llength $rows]} {
+      continue
+    }
+    lassign [lindex $rows $index] offset count low high gate
+    puts $report [format "  %+6.1f ps  %4d registers  %7.1f to %7.1f  %s" $offset $count $low $high $gate]
+  }
+}
+
 close $report
 puts "clock_report: wrote $::env(DDRS_CLOCK_REPORT)"

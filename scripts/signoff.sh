@@ -6,22 +6,47 @@ WORK=${WORK:-build/flow}
 THREADS=${THREADS:-8}
 results=$WORK/results/asap7/ddrs/base
 final=$WORK/results/asap7/ddrs/eco
+logs=$WORK/checks
+mkdir -p "$logs"
 source scripts/steps.sh
 
-# layout to GDS
+# layout to GDS and the hand-off views
 flow_step gds make gds WORK="$WORK" THREADS="$THREADS"
+after_flow eco-repair bash -c '[ ! -e "$1" ] || { cat "$1"; false; }' marker "$final/5_4_eco.failed"
 flow_step abstract make abstract WORK="$WORK" THREADS="$THREADS"
 flow_step views make views WORK="$WORK" THREADS="$THREADS"
+flow_step sdc make sdc WORK="$WORK" THREADS="$THREADS"
 
 # the project's own checks on the final database, netlist and abstract
 after_flow targets make check-targets WORK="$WORK" THREADS="$THREADS"
-after_flow clock-report make clock-report WORK="$WORK" THREADS="$THREADS" CLOCK_STAGE=6_final CLOCK_SPEF=6_final.spef
-after_flow vt-mix openroad -python -no_init -exit scripts/vt_mix.py "$final/6_final.odb"
-after_flow scan-shift-final python3 scripts/scan_shift_check.py --netlist "$final/6_final.v" --chains "$results/scan_chains_cts.json"
-step xcheck make xcheck
+after_flow vt-mix openroad -python -no_init -exit scripts/vt_mix.py "$final/6_final.odb" --report "$final/ddrs_vt_mix.rpt"
+after_flow handoff make handoff WORK="$WORK" THREADS="$THREADS"
+
+# the slower checks run beside the sign-off run, each with a log of its own
+pids=()
+names=()
+beside() {
+  local name=$1
+  shift
+  ( passed=0; failed=0; "$@"; exit "$failed" ) >"$logs/$name.log" 2>&1 &
+  pids+=("$!")
+  names+=("$name")
+}
+beside clock-report after_flow clock-report make clock-report WORK="$WORK" THREADS=2 CLOCK_STAGE=6_final CLOCK_SPEF=6_final.spef
+beside scan-shift-final after_flow scan-shift-final python3 scripts/scan_shift_check.py --netlist "$final/6_final.v" --chains "$results/scan_chains_cts.json"
+beside xcheck step xcheck make xcheck
 
 # every check of the sign-off tool
 after_flow signoff signoff run signoff/ddrs.toml -D work="$WORK" -j "$THREADS" --record
+
+for index in "${!pids[@]}"; do
+  if wait "${pids[$index]}"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  cat "$logs/${names[$index]}.log"
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
