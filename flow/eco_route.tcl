@@ -23,9 +23,13 @@ if {[info exists ::env(DDRS_ECO_OPEN_PINS)]} {
   }
 }
 
+# One pass only: each pass sweeps every tile of the die (26 minutes with 8
+# threads), and on R08's database the second pass left the 646 spacing markers
+# of the first as they were (R09). A repair that does not route clean in one
+# pass is not used.
 file delete $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1
+  -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 1 -verbose 1
 
 # the router leaves its remaining violations in the report, one marker each
 set violations 0
