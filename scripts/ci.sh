@@ -4,6 +4,10 @@ cd "$(dirname "$0")/.."
 
 results=build/flow/results/asap7/ddrs/base
 logs=build/ci
+
+# one thread count for every make that reaches the flow's stages, because it is
+# part of each stage's inputs and another count would build them again
+threads=10
 mkdir -p "$logs"
 
 # the model and RTL checks run beside the flow; each branch keeps its own tally
@@ -20,9 +24,9 @@ rtl_branch() {
 
 flow_branch() {
   source scripts/steps.sh
-  flow_step synth make synth THREADS=10
-  flow_step floorplan make floorplan THREADS=10
-  flow_step place make place THREADS=10
+  flow_step synth make synth THREADS=$threads
+  flow_step floorplan make floorplan THREADS=$threads
+  flow_step place make place THREADS=$threads
   echo "::: branch flow: $passed passed, $failed failed"
   return "$failed"
 }
@@ -43,9 +47,9 @@ failed=0
 if [ "$flow_status" -eq 0 ]; then
   placed_branch signoff-early signoff run signoff/ddrs.toml --early "$results/3_place.odb" >"$logs/early.log" 2>&1 &
   early=$!
-  placed_branch check-floorplan make check-floorplan THREADS=2 >"$logs/floorplan.log" 2>&1 &
+  placed_branch check-floorplan make check-floorplan THREADS=$threads >"$logs/floorplan.log" 2>&1 &
   floorplan=$!
-  placed_branch scan-shift make scan-shift >"$logs/scan.log" 2>&1 &
+  placed_branch scan-shift make scan-shift THREADS=$threads >"$logs/scan.log" 2>&1 &
   scan=$!
   for job in early floorplan scan; do
     wait "${!job}" || failed=$((failed + 1))
