@@ -128,3 +128,54 @@ or run that covers it.
      - M7 pads of the power stacks are limited to unreserved tracks.
      - the project's floorplan check (R03: 0 of 2,624 M7 power pads on a
        reserved track); the routed layout is not checked yet
+   * - C1
+     - The M8 straps moved to a pitch of 10.752 um while the M6 pairs kept
+       10.8 um. The straps drift against each other, and above y = 110 um
+       pdngen placed no M5-to-M8 stack under the six VSS M8 straps (410 VSS
+       stacks against 656 VDD). VSS dropped 23.6% (R08), and the floorplan
+       check passed 48 of 48 items on that grid.
+     - high
+     - The M6 pairs take the M8 pitch. The floorplan check counts the stacks
+       of each net and the gaps between stacks along every M8 strap.
+     - the floorplan check fails on R08's grid and passes with 656 stacks on
+       each net; ir in R10: @IR@
+   * - C2
+     - 83 ps of skew over the ``clk`` registers at SS (41 ps at FF), 7,707
+       hold buffers, +2.8 ps of hold at sign-off, and an ``axil_clk`` lead of
+       43 ps taken from an earlier run's routed gap.
+     - medium
+     - A skew budget for each clock, derived from the hold and setup
+       margins, in the specification (section Clocking and test). The causes
+       of the earliest and latest gated branches were found; aligning them cut
+       the skew but added hold buffers and was dropped (R09). The lead stays,
+       because no model at the tree stage predicts the routed gap within
+       10 ps (R09).
+     - clock report of R10: @CLOCK@
+   * - C3
+     - A repair on the routed database with an incremental detailed route
+       left about 900,000 router violations in both tries of R06, so every
+       miss after routing cost a new route.
+     - medium
+     - Extraction, repair and the route of the changed nets in sessions of
+       their own; a repair starts only on a miss by the sign-off modes'
+       measure, and its route gets one pass. On R08's database the route still
+       left 646 spacing markers after each of two passes (R09).
+     - R09 trial; eco stage of R10: @ECO@
+   * - C4
+     - The mutant ``stage_valid[7]`` stuck at 1 in a buffer's read request
+       survived, because it only adds SRAM reads while the path is idle.
+     - low
+     - The specification states when an SRAM may be selected (section Delay
+       buffers), and the bench checks every SRAM's select and write enable at
+       its pins.
+     - mutant runs of seed 2 (#108) and seed 3 (#90) catch it; bench passes
+   * - C5
+     - The flow derived the die and core from the synthesized area on every
+       build, so a later synthesis or mapping change would move a frozen
+       outline.
+     - low
+     - The die and core are fixed numbers in the flow's settings; the
+       derivation stays in the specification, and the floorplan check reports
+       each build's starting utilization against 53%.
+     - die-area goal of the sign-off limits and the floorplan check in R10:
+       @AREA@

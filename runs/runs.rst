@@ -111,3 +111,17 @@ uncertainty. Overflow and DRC are counted only once the design is routed.
      - 0 (router, routing check and drc on 83 of 414 windows); ir: VSS 23.6%
      - 15,459
      - whole build from a clean checkout
+   * - R09
+     - 9f48f55, 073ec7a
+     - 4
+     - trials on copies of R08's databases: three clock-tree remedies at the
+       tree stage (dropped), Vt recovery on the routed database, repair with
+       a detailed route of the changed nets (stopped, 646 markers after two
+       passes)
+     - +59.8 (flow, extracted)
+     - 0
+     - -6.0 (flow, the ``scan_in`` margin); +1.6 in ``func``
+     - 0
+     - 646 router markers in the repair trial, not used
+     - 15,459
+     - trials on the databases of R08
