@@ -41,8 +41,8 @@ or run that covers it.
      - high
      - One written-word count since the core reset, saturating at 256; older
        window samples read as zero in the RTL and the model.
-     - bench run ``reset_core`` on the RTL (passes); its gate simulation from
-       random and all-ones starts has not run yet
+     - bench run ``reset_core`` on the RTL and in the sign-off gate
+       simulation of the final netlist (R10, gatesim 24 of 24)
    * - R4
      - With bready registered, the slave reloads bvalid before it sees the
        handshake, so one write gets two B responses (reads likewise).
@@ -104,7 +104,8 @@ or run that covers it.
      - The reserved-track obstructions serve only the block's routing. The LEF
        abstract leaves the reserved tracks open over the whole block and
        obstructs the other M7 tracks.
-     - not built yet: the abstract is written with the hand-off views
+     - ``make check-targets`` reads the abstract back: 1,149 reserved tracks
+       open, the other M7 tracks obstructed (R10)
    * - S2
      - Software commits set A, then starts set B before the epoch; the epoch
        applies B's first delays with A's others.
@@ -119,15 +120,15 @@ or run that covers it.
      - A skew budget between the clock ports is stated in the integration notes
        and added to the uncertainty between ``clk`` and ``axil_clk`` in both
        directions.
-     - the budget is in the constraints and the early sign-off check passes;
-       sign-off timing of both modes has not run yet
+     - the budget is in the constraints; sign-off timing of both modes
+       passes with it (R10, hold +1.7 ps)
    * - S4
      - Power vias from M8 down to the M5 and M6 straps need M7 pads; a pad of a
        full strap crossing covers a reserved M7 track or breaks its spacing.
      - medium
      - M7 pads of the power stacks are limited to unreserved tracks.
-     - the project's floorplan check (R03: 0 of 2,624 M7 power pads on a
-       reserved track); the routed layout is not checked yet
+     - the project's floorplan check, on the placed and on the routed and
+       filled database (R10: 0 of 3,936 M7 power pads on a reserved track)
    * - C1
      - The M8 straps moved to a pitch of 10.752 um while the M6 pairs kept
        10.8 um. The straps drift against each other, and above y = 110 um
@@ -138,7 +139,7 @@ or run that covers it.
      - The M6 pairs take the M8 pitch. The floorplan check counts the stacks
        of each net and the gaps between stacks along every M8 strap.
      - the floorplan check fails on R08's grid and passes with 656 stacks on
-       each net; ir in R10: @IR@
+       each net; ir in R10 passes: VDD 1.39%, VSS 1.50%
    * - C2
      - 83 ps of skew over the ``clk`` registers at SS (41 ps at FF), 7,707
        hold buffers, +2.8 ps of hold at sign-off, and an ``axil_clk`` lead of
@@ -150,7 +151,7 @@ or run that covers it.
        the skew but added hold buffers and was dropped (R09). The lead stays,
        because no model at the tree stage predicts the routed gap within
        10 ps (R09).
-     - clock report of R10: @CLOCK@
+     - clock report of R10: ``clk`` skew 85.5 ps at SS and 43.3 ps at FF within the budget; ``axil_clk`` skew 16.4 ps and its median 11.8 ps ahead of ``clk``'s at FF, over the budget of 15 and 10 ps (open); sign-off hold +1.7 ps
    * - C3
      - A repair on the routed database with an incremental detailed route
        left about 900,000 router violations in both tries of R06, so every
@@ -160,7 +161,7 @@ or run that covers it.
        their own; a repair starts only on a miss by the sign-off modes'
        measure, and its route gets one pass. On R08's database the route still
        left 646 spacing markers after each of two passes (R09).
-     - R09 trial; eco stage of R10: @ECO@
+     - R09 trial (open: the route is not clean); the ``eco`` stage of R10 found no miss and passed the database through
    * - C4
      - The mutant ``stage_valid[7]`` stuck at 1 in a buffer's read request
        survived, because it only adds SRAM reads while the path is idle.
@@ -177,5 +178,5 @@ or run that covers it.
      - The die and core are fixed numbers in the flow's settings; the
        derivation stays in the specification, and the floorplan check reports
        each build's starting utilization against 53%.
-     - die-area goal of the sign-off limits and the floorplan check in R10:
-       @AREA@
+     - die-area goal of the sign-off limits (R10: 38,928 um2) and the
+       floorplan check in R10 (53.01%)

@@ -6,10 +6,11 @@ with its origin at the lower left corner. Chip integration receives the views
 below, all written from one build of this repository, and must provide the
 clocks, resets, port timing and power that the following sections state.
 
-Figures name the run that produced them. R08 is the last whole build, one
-``make signoff`` of commit 200a2db, whose record is in the run records. R08 is
-not signed off: static IR drop on VSS and the Vt mix fail, so its views are
-not a release.
+Figures name the run that produced them. R10 is the build of release 1.0,
+one ``make signoff`` from a clean checkout, whose record is in the run
+records; its views are the release's. Figures marked R08 come from the
+previous whole build, whose layout differs from R10's only in the power grid's
+M6 straps and the Vt of 2,288 cells, and were not measured again.
 
 Views
 -----
@@ -53,9 +54,8 @@ final database, so that every view comes from the same build.
      - ``ddrs_vt_mix.rpt``
      - ``make handoff``, with the project's Vt-mix script
 
-The Vt-mix report is copied whatever its verdict. In R08 it reads SLVT 32.9%,
-LVT 6.1% and RVT 61.0% of 109,762 logic cells, which fails the limit of at most
-32% SLVT.
+The Vt-mix report is copied whatever its verdict. In R10 it reads SLVT 30.8%,
+LVT 7.0% and RVT 62.2% of 109,819 logic cells, which passes.
 
 Clocks
 ------
@@ -93,9 +93,9 @@ on top of the specification's 30 ps and 10 ps. In scan shift the tester drives
 both ports with the same 10 ns clock, and the same 20 ps budget applies.
 
 Inside the block the two trees are balanced against each other at the
-crossing registers. In R08 the median ``axil_clk`` arrival lies 4.4 ps ahead
-of the ``clk`` median at SS and 13 ps ahead at FF, and the port registers of
-``clk`` see a median insertion of 357.2 ps at SS and 200.0 ps at FF (clock
+crossing registers. In R10 the median ``axil_clk`` arrival lies 4.0 ps ahead
+of the ``clk`` median at SS and 11.8 ps ahead at FF, and the port registers of
+``clk`` see a median insertion of 360.0 ps at SS and 200.3 ps at FF (clock
 report with the final parasitics). The insertion columns above are the
 minimum and maximum clock tree arcs of the Liberty views of the R08 database.
 
@@ -217,7 +217,7 @@ Latency
 The first valid output sample is sampled by the receiver 16T + 104 ``clk``
 edges after the edge that sampled input slot 0, which is 168 cycles at the
 delivered T = 4. The latency is the same for every register value and every
-cycle of the first input. R08's sign-off recorded 168 cycles from the bench,
+cycle of the first input. R10's sign-off recorded 168 cycles from the bench,
 and the ``INFO`` register reports the figure.
 
 Layout
@@ -261,8 +261,8 @@ crossings.
 checks it against the routed database: every reserved M7 track open from edge
 to edge, every other M7 track obstructed outside the M7 pins, and every M8 and
 M9 power pin of the routed grid present in the abstract and under no
-obstruction. On the R08 database the abstract passes all three checks. The
-abstract that R08 itself wrote covered M8 and M9 whole and fails the last. The
+obstruction. The abstract of R10 passes all three checks. The abstract that
+R08 wrote covered M8 and M9 whole and fails the last. The
 connection from a top to the power pins has not been routed.
 
 Power
@@ -310,14 +310,13 @@ table gives them as built in R08.
      - y 3.152 to 164.432 um
      - 16
 
-The block draws 78.5 mW in the bench workload at 1.0 GHz at the typical
-corner, with each SRAM counted at 3 mW (R08). Its static IR drop is limited to
+The block draws 78.3 mW in the bench workload at 1.0 GHz at the typical
+corner, with each SRAM counted at 3 mW (R10). Its static IR drop is limited to
 3% of the supply on each rail, fed at its M9 pins, which is 21 mV at the
 typical 0.7 V. The drop of the chip's grid down to the M9 pins adds to the
 block's, so the chip's own IR-drop limit must leave these 3% to the block.
-In R08 VDD drops 1.4% and VSS 23.6%. The VSS figure fails: six VSS M8 straps
-above y = 110 um have no stack down to M5 in that build, and the fix to the
-grid has not yet been through the flow.
+In R10, fed at its M9 pins, VDD drops 1.39% (9.8 mV) and VSS 1.50%
+(10.5 mV), so the block uses half of its share.
 
 Timing views
 ------------

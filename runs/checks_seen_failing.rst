@@ -88,3 +88,22 @@ The bad inputs were made in scratch copies and are not kept.
        1 on reserved tracks: VSS M7 wire", exit 1; the fill check has not
        been seen to fail, because the ASAP7 flow writes no metal fill into
        the database (0 fill shapes in R08)
+   * - ``scripts/check_floorplan.py --lef`` (power pins)
+     - the abstract that R08 wrote, which obstructs M8 and M9 whole, and a
+       copy of the new abstract with one small M9 obstruction over a VSS pin
+     - "52 under an obstruction, first VDD on M8 at y 8.028 um", and the
+       single covered pin, exit 1 each
+   * - ``tb/ddrs_tb.sv`` (SRAM selects)
+     - the RTL with ``stage_valid[7]`` stuck at 1 in each buffer's read
+       request in turn, and the check with a wrong first-read cycle (36 or
+       38)
+     - "SRAM instance 1 read at cycle 14, while the path is idle", BENCH FAIL
+       in 12 of 12 runs for every buffer; the wrong cycle failed every run
+   * - ``flow/vt_recover.tcl`` (footprint of a swap)
+     - three pairs of different cells given to its comparison of LEF masters
+     - each pair reported as different; all 424 R, L and SL pairs of the
+       platform compared equal
+   * - ``scripts/handoff.sh``
+     - a results folder with one view missing and one older than the final
+       database, and an unknown argument
+     - both views named, "nothing collected", exit 1; the usage line, exit 2

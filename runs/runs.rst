@@ -125,3 +125,18 @@ uncertainty. Overflow and DRC are counted only once the design is routed.
      - 646 router markers in the repair trial, not used
      - 15,459
      - trials on the databases of R08
+   * - R10
+     - 9f48f55, 073ec7a, de63575
+     - 4
+     - one ``make signoff`` from a clean checkout: M6 pairs at the M8 pitch,
+       fixed outline, ``eco`` (no repair needed) and ``vt`` stages, hand-off
+       views, whole ``signoff run --record``, repeated once on the same build
+       folder after a stale pending row
+     - +57.2
+     - 0
+     - +1.7
+     - 0
+     - 0 (router, routing check and drc on 83 of 414 windows); ir: VDD
+       1.39%, VSS 1.50%
+     - 15,464
+     - closing build from a clean checkout
