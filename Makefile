@@ -7,9 +7,13 @@ THREADS ?= 8
 TAPS ?= 4
 STAGE_SETTINGS = --work $(WORK) --threads $(THREADS) --set TAPS=$(TAPS) $(if $(VERILOG_FILES),--set 'VERILOG_FILES=$(VERILOG_FILES)')
 RESULTS = $(WORK)/results/asap7/ddrs/base
-FINAL = $(WORK)/results/asap7/ddrs/eco
+# final databases: eco holds release 1.0, eco1 the release 1.1 of ECO 1
+VARIANT ?= eco1
+FINAL = $(WORK)/results/asap7/ddrs/$(VARIANT)
+ECO_COPY ?= build/eco
+ECO_SETTINGS = --work $(WORK) --eco $(ECO_COPY) --threads $(THREADS) --set TAPS=$(TAPS)
 
-.PHONY: synth floorplan place check-floorplan early cts clock-report grt route eco vt gds abstract views sdc handoff check-targets xcheck signoff clean-flow
+.PHONY: synth floorplan place check-floorplan early cts clock-report grt route eco vt gds eco1-copy eco1-synth eco1-edit eco1-route eco1 abstract views sdc handoff check-targets xcheck signoff clean-flow
 
 synth:
 	$(PYTHON) flow/stage.py synth $(STAGE_SETTINGS)
@@ -44,9 +48,9 @@ vt-mix:
 	openroad -python -no_init -exit scripts/vt_mix.py $(RESULTS)/$(VT_STAGE).odb
 
 # skew and insertion delay at SS and FF, one session per corner; the final
-# stages live in the flow variant eco
+# stages live in the variant of the release (VARIANT)
 CLOCK_STAGE ?= 4_cts
-CLOCK_VARIANT = $(if $(filter 6_final,$(CLOCK_STAGE)),eco,base)
+CLOCK_VARIANT = $(if $(filter 6_final,$(CLOCK_STAGE)),$(VARIANT),base)
 clock-report:
 	for corner in slow fast; do \
 	  make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) \
@@ -70,9 +74,28 @@ vt: eco
 gds: vt
 	$(PYTHON) flow/stage.py final $(STAGE_SETTINGS)
 
+# ECO 1 on the final database of release 1.0: the patched RTL and bench in
+# $(ECO_COPY), their synthesis, the netlist edit, its route and the final steps
+eco1-copy:
+	$(PYTHON) eco/prepare.py --out $(ECO_COPY)
+
+eco1-synth: eco1-copy
+	$(PYTHON) eco/stage.py synth $(ECO_SETTINGS)
+
+eco1-edit: gds
+	$(PYTHON) eco/stage.py edit $(ECO_SETTINGS)
+
+eco1-route: eco1-edit
+	$(PYTHON) eco/stage.py route $(ECO_SETTINGS)
+
+eco1: eco1-synth eco1-route
+	$(PYTHON) eco/stage.py final $(ECO_SETTINGS)
+
 # four-state simulation in Icarus, no control output unknown after reset
+DESIGN ?= design.json
+XCHECK_OUT ?= build/xcheck
 xcheck:
-	bash scripts/xcheck.sh $(XCHECK_ARGS)
+	DESIGN=$(DESIGN) XCHECK_OUT=$(XCHECK_OUT) bash scripts/xcheck.sh $(XCHECK_ARGS)
 
 # the hand-off abstract, with the reserved M7 tracks open
 abstract:
@@ -82,17 +105,17 @@ abstract:
 views:
 	for corner in slow fast; do \
 	  make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) \
-	    FLOW_VARIANT=eco CORNERS=$$corner TAPS=$(TAPS) NUM_CORES=$(THREADS) RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl \
+	    FLOW_VARIANT=$(VARIANT) CORNERS=$$corner TAPS=$(TAPS) NUM_CORES=$(THREADS) RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
 
 # the sign-off constraints of each mode, with the port budgets resolved on the routed block
 sdc:
-	WORK=$(WORK) THREADS=$(THREADS) TAPS=$(TAPS) bash scripts/handoff.sh sdc
+	WORK=$(WORK) VARIANT=$(VARIANT) THREADS=$(THREADS) TAPS=$(TAPS) bash scripts/handoff.sh sdc
 
 # every hand-off view of one build in $(WORK)/handoff; fails if any is missing or stale
 handoff:
-	WORK=$(WORK) THREADS=$(THREADS) TAPS=$(TAPS) bash scripts/handoff.sh collect
+	WORK=$(WORK) VARIANT=$(VARIANT) THREADS=$(THREADS) TAPS=$(TAPS) bash scripts/handoff.sh collect
 
 # outline, pins and the M7 reservation on the routed database and the abstract
 check-targets:

@@ -1,9 +1,9 @@
 DDRS interface
 ==============
 
-This document gives what is seen at the ports and registers of ``ddrs``,
-fully enough to verify the block from. The function behind the stream ports is
-defined in the specification.
+This document gives what is seen at the ports and registers of ``ddrs`` in
+release 1.1, fully enough to verify the block from. The function behind the
+stream ports is defined in the specification.
 
 Ports
 -----
@@ -62,7 +62,7 @@ transfer is never answered twice (design review R4).
      - 1
      - ``clk``
      - east
-     - output sample valid
+     - output sample valid, low from every edge that samples ``rst_n`` low
    * - ``m_axis_tdata``
      - out
      - 24
@@ -277,7 +277,10 @@ a port register samples an input, and cycle e is the cycle after it.
        the next ``axil_clk`` edge two or three cycles later.
    * - Reset
      - ``s_axis_tvalid`` and ``epoch`` sampled while ``rst_n`` is sampled low
-       are ignored. ``m_axis_tvalid`` falls within three cycles after
+       are ignored. If ``rst_n`` is sampled low at edge e, ``m_axis_tvalid``
+       is low in cycle e and stays low until the first valid output after the
+       reset. This holds from release 1.1. In release 1.0 (``rtl/`` as
+       frozen) ``m_axis_tvalid`` can stay high for up to three cycles after
        ``rst_n`` is sampled low. After power-up, ``rst_n`` must be held low
        for at least 16 ``clk`` cycles, and ``axil_rst_n`` for at least 8
        ``axil_clk`` cycles, before any output is defined. The four-state

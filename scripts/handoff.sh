@@ -5,12 +5,13 @@ cd "$(dirname "$0")/.."
 WORK=${WORK:-build/flow}
 THREADS=${THREADS:-8}
 TAPS=${TAPS:-4}
+VARIANT=${VARIANT:-eco1}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 case $WORK in
   /*) work=$WORK ;;
   *) work=$PWD/$WORK ;;
 esac
-final=$work/results/asap7/ddrs/eco
+final=$work/results/asap7/ddrs/$VARIANT
 handoff=$work/handoff
 modes="func shift"
 
@@ -19,7 +20,7 @@ modes="func shift"
 write_constraints() {
   for mode in $modes; do
     DDRS_VIEW_MODE=$mode make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/config.mk" \
-      WORK_HOME="$work" FLOW_VARIANT=eco CORNERS="slow fast" TAPS="$TAPS" NUM_CORES="$THREADS" \
+      WORK_HOME="$work" FLOW_VARIANT="$VARIANT" CORNERS="slow fast" TAPS="$TAPS" NUM_CORES="$THREADS" \
       RUN_SCRIPT="$PWD/scripts/write_views.tcl" RUN_LOG_NAME_STEM="views_$mode" run || return 1
     [ -s "$final/ddrs_$mode.sdc" ] || { echo "handoff: ddrs_$mode.sdc was not written"; return 1; }
   done

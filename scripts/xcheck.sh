@@ -9,13 +9,17 @@ for tool in python3 iverilog vvp timeout; do
   fi
 done
 
-out=build/xcheck
+# DESIGN names the design description: design.json for release 1.0, or the
+# one that eco/prepare.py writes beside its patched copy
+design=${DESIGN:-design.json}
+out=${XCHECK_OUT:-build/xcheck}
+tb=$(dirname "$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["files"][0])' "$design")")
 mkdir -p "$out"
 rm -f "$out/ddrs_xcheck.vvp" "$out/compile.log" "$out/run.log"
 
-mapfile -t rtl_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t rtl_files < <(python3 -c 'import json; import sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 if [ "${#rtl_files[@]}" -eq 0 ]; then
-  echo "xcheck FAILED: no RTL files in design.json"
+  echo "xcheck FAILED: no RTL files in $design"
   exit 1
 fi
 
@@ -25,7 +29,7 @@ fi
 # Those notes are kept in compile.log and left out of the console.
 if ! iverilog -g2012 \
     -s ddrs_xcheck_tb -o "$out/ddrs_xcheck.vvp" \
-    "${rtl_files[@]}" tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/ddrs_xcheck_tb.sv \
+    "${rtl_files[@]}" "$tb/models/fakeram_256x64.sv" "$tb/models/ICGx1_ASAP7_75t_R.sv" "$tb/ddrs_xcheck_tb.sv" \
     > "$out/compile.log" 2>&1; then
   grep -v 'constant selects in always_' "$out/compile.log" || true
   echo "xcheck FAILED: iverilog could not compile the design, see $out/compile.log"
