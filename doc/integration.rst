@@ -119,8 +119,9 @@ defined. Either reset can be asserted alone, in mid-traffic.
    * - ``rst_n``
      - datapath, frame lock, written-word count, active parameter set
      - shadow set, ``COMMIT``, ``ODD_DROP``, ``APPLIED``
-     - ``s_axis_tvalid`` and ``epoch`` are ignored, ``m_axis_tvalid`` falls
-       within three cycles after ``rst_n`` is sampled low
+     - ``s_axis_tvalid`` and ``epoch`` are ignored, ``m_axis_tvalid`` is low
+       from the edge that samples ``rst_n`` low (release 1.1; in release 1.0
+       it falls within three cycles)
    * - ``axil_rst_n``
      - AXI4-Lite slave, shadow set, ``COMMIT``, ``ODD_DROP``, ``APPLIED``
      - datapath, which keeps running on its active set

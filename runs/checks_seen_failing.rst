@@ -107,3 +107,20 @@ The bad inputs were made in scratch copies and are not kept.
      - a results folder with one view missing and one older than the final
        database, and an unknown argument
      - both views named, "nothing collected", exit 1; the usage line, exit 2
+   * - ``tb/ddrs_tb.sv`` with ``eco/tb.patch`` (stream valid in reset)
+     - the release 1.0 RTL; and copies of the patched RTL with one of the
+       terms ``rst_n``, ``rst_n_q`` and ``!synthesis_rst`` removed
+     - "m_axis_tvalid after rst_n was sampled low at edge 4001, which cut
+       segment 1, before the first output of the new segment" and the like,
+       11 errors in ``reset_core`` and one in ``cadence``; each removed term
+       failed ``reset_core``, the last two only at its one-cycle resets
+   * - ``eco/prepare.py``
+     - ``eco/rtl.patch`` with a context line that the frozen RTL lacks
+     - "Hunk #1 FAILED", "eco: rtl.patch does not apply", exit 1
+   * - ``eco/edit.tcl`` (no start cell moved)
+     - a copy that leaves the start cells unlocked in legalization
+     - "eco1: hold10595 was moved or resized", exit 1
+   * - ``eco/route.tcl`` (router markers and antennas)
+     - not run on a bad input of its own; the same count of the router's
+       markers in ``flow/eco_route.tcl`` failed the untouched route of R11
+     - "eco: 685 routing and 0 antenna violations after repair"
