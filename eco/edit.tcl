@@ -41,11 +41,17 @@ set synthesis_reg [register synthesis_rst]
 
 # Each register is a scan flop with QN only, storing D: the port register's QN
 # is core_rst, and the synthesis reset register's QN is the inverse of
-# synthesis_rst. rst_n is taken at the port, ahead of the hold buffers of the
-# port register, because the new path crosses the die within the port's input
-# budget.
+# synthesis_rst. rst_n is taken behind the buffer at the port, ahead of the
+# port register's hold buffers, because the new path crosses the die within
+# the port's input budget.
 set out_valid [pin_net $tvalid_reg D]
-set rst_n [[$block findBTerm rst_n] getNet]
+set port_net [[$block findBTerm rst_n] getNet]
+set port_loads [$port_net getITerms]
+if {[llength $port_loads] != 1 || ![string match "BUF*" [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  fail "rst_n does not end in one buffer"
+}
+set port_buffer [[lindex $port_loads 0] getInst]
+set rst_n [pin_net $port_buffer Y]
 set core_rst [pin_net $port_reg QN]
 set synthesis_run [pin_net $synthesis_reg QN]
 
@@ -88,7 +94,7 @@ log_cmd global_route -start_incremental
 log_cmd remove_fillers
 
 # the change: m_axis_tvalid <= out_valid & rst_n & rst_n_q & !synthesis_rst
-#   reset_mask = AND3(rst_n, rst_n_q, !synthesis_rst) at the rst_n port
+#   reset_mask = AND3(rst_n, rst_n_q, !synthesis_rst) beside the rst_n buffer
 #   D = AND2(out_valid, reset_mask) at the output register
 proc new_cell {name master location} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
@@ -103,8 +109,7 @@ proc connect {inst pin net} {
   [$inst findITerm $pin] connect $net
 }
 
-set port_load [lindex [$rst_n getITerms] 0]
-set mask_gate [new_cell eco1_reset_gate AND3x2_ASAP7_75t_SL [[$port_load getInst] getLocation]]
+set mask_gate [new_cell eco1_reset_gate AND3x2_ASAP7_75t_SL [$port_buffer getLocation]]
 set gate [new_cell eco1_tvalid_and AND2x2_ASAP7_75t_SL [$tvalid_reg getLocation]]
 set reset_mask [odb::dbNet_create $block eco1_reset_mask]
 set tvalid_next [odb::dbNet_create $block eco1_tvalid_next]
@@ -147,8 +152,8 @@ proc legalize {} {
 }
 legalize
 
-# The mask crosses the die from the rst_n pin at the south-west corner to the
-# output register at the east edge. Only the new nets may be buffered.
+# The mask crosses the die from the rst_n buffer at the south-west corner to
+# the output register at the east edge. Only the new nets may be buffered.
 estimate_parasitics -placement
 set_dont_touch [get_nets *]
 foreach net [list $reset_mask $tvalid_next] {
