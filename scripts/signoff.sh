@@ -42,7 +42,7 @@ beside() {
 }
 for variant in eco eco1; do
   beside "clock-report-$variant" after_flow "clock-report-$variant" make clock-report WORK="$WORK" THREADS=2 VARIANT="$variant" CLOCK_STAGE=6_final CLOCK_SPEF=6_final.spef
-  beside "scan-shift-$variant" after_flow "scan-shift-$variant" python3 scripts/scan_shift_check.py --netlist "$WORK/results/asap7/ddrs/$variant/6_final.v" --chains "$results/scan_chains_cts.json"
+  beside "scan-shift-$variant" after_flow "scan-shift-$variant" python3 scripts/scan_shift_check.py --netlist "$WORK/results/asap7/ddrs/$variant/6_final.v" --chains "$results/scan_chains_cts.json" --work "build/scan_shift_$variant"
 done
 beside xcheck step xcheck make xcheck
 beside xcheck-eco1 after_flow xcheck-eco1 make xcheck DESIGN=build/eco/design.json XCHECK_OUT=build/xcheck_eco1
