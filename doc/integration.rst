@@ -6,11 +6,14 @@ with its origin at the lower left corner. Chip integration receives the views
 below, all written from one build of this repository, and must provide the
 clocks, resets, port timing and power that the following sections state.
 
-Figures name the run that produced them. R10 is the build of release 1.0,
-one ``make signoff`` from a clean checkout, whose record is in the run
-records; its views are the release's. Figures marked R08 come from the
-previous whole build, whose layout differs from R10's only in the power grid's
-M6 straps and the Vt of 2,288 cells, and were not measured again.
+Figures name the run that produced them. The views are those of release 1.1,
+which R11 made by ECO 1 on the final database of release 1.0. R10 is the build
+of release 1.0, one ``make signoff`` from a clean checkout. Release 1.1 differs
+from it by five cells and nine nets on the path from ``rst_n`` to the
+``m_axis_tvalid`` register, so figures of R10 that this path does not touch
+were not measured again. Figures marked R08 come from the build before R10,
+whose layout differs from R10's only in the power grid's M6 straps and the Vt
+of 2,288 cells, and were not measured again either.
 
 Views
 -----
@@ -54,8 +57,8 @@ final database, so that every view comes from the same build.
      - ``ddrs_vt_mix.rpt``
      - ``make handoff``, with the project's Vt-mix script
 
-The Vt-mix report is copied whatever its verdict. In R10 it reads SLVT 30.8%,
-LVT 7.0% and RVT 62.2% of 109,819 logic cells, which passes.
+The Vt-mix report is copied whatever its verdict. In R11 it reads SLVT 30.8%,
+LVT 7.0% and RVT 62.2% of 109,824 logic cells, which passes.
 
 Clocks
 ------
@@ -211,6 +214,12 @@ constraints count each budget from the mean clock arrival at the block's
 registers, through a reference register named by ``-reference_pin``. The
 Liberty views turn this into setup, hold and clock-to-output arcs at the
 clock ports, which are what a top times against.
+
+In release 1.1, ``rst_n`` also reaches the ``m_axis_tvalid`` register at the
+east edge, 339 um from its pin, through one AND3, three repeaters and one
+AND2. Within the 400 ps input budget that path has 256.2 ps of setup slack at
+SS and 84.0 ps of hold slack at FF in ``func`` (86.3 ps in ``shift``), read
+with the flow's extraction of R11 and without the sign-off derates.
 
 Latency
 -------

@@ -28,19 +28,24 @@ the roots of gated branches), and on the far side of 461 of them is a VDD or
 VSS rail. The clock nets carry the tree builder's non-default rules
 (``CTS_NDR_*``), which double the spacing: 36 nm on M1 and M2 against the
 layers' 18 nm. The markers measure 18 to 27 nm across, legal under the layer
-rule and short only of the rule's spacing. The router that drew those wires
-reported no violation, so it did not hold the wires at the pins to the rule;
-read back from the database, the same wires are checked against it, and the
-router cannot mend them because it does not route them again. The cause is
-therefore in how a session reloads a routed database, not in the repair.
+rule and short only of the rule's spacing. In R10's DEF the clock segments at
+the cells' pins are marked ``TAPER``: the router that drew them used the
+default rule there. Read back from the database, the same segments are
+checked against the net's rule, and the router cannot mend them because it
+does not route them again. The cause is therefore in how a session reloads a
+routed database, not in the repair.
 
 The fix, in ``eco/route.tcl``, sets the rules' M1 and M2 spacing to the
 layers' own for the route and restores it before the database is written. The
-clock reaches those layers only at the cells' pins. A first version took the
-rules off the routed nets instead. Its route of ECO 1 was clean after two
-passes, but the router wrote the 349 clock nets back as taper segments: a DEF
-comparison found their geometry unchanged, while the frozen check counted 357
-rerouted nets. With the spacing relaxed instead, the rules stay on the wires.
+clock reaches those layers only at the cells' pins. The router also writes
+every wire back, and it drops the taper marks of the clock wires, so the
+frozen check counted 317 rerouted nets in the first sign-off of ECO 1, against
+the plan's four, although a DEF comparison that ignores the marks found only
+the four planned nets changed. The route now keeps a copy of each routed clock
+wire (349 nets) and attaches it again after the route; the same round trip on
+R10's database gave a DEF equal to R10's. An earlier try that took the rules
+off the clock nets for the route was clean as well, and lost the marks in the
+same way.
 
 The ``eco`` stage of release 1.0 keeps its frozen route script, because a
 change there would rebuild the release's later stages; its row in
@@ -49,20 +54,23 @@ change there would rebuild the release's later stages; its row in
 The edit
 --------
 
-The patched RTL gives the output register
-``out_valid & rst_n & rst_n_q & !synthesis_rst``. In the netlist the three new
-terms are the ``rst_n`` port net, the output of an inverter on ``core_rst``
-(the QN of ``rst_n_q``) in the frame lock, and the QN of ``synthesis_rst``.
-The ``rst_n`` pin lies at the south-west corner and the output register at the
+The patched RTL gives the output register ``out_valid & rst_n & rst_n_q &
+!synthesis_rst``. In the netlist the three new terms are ``rst_n`` behind the
+port's buffer (``net17315``), the output of an inverter on ``core_rst`` (the
+QN of ``rst_n_q``) in the frame lock, and the QN of ``synthesis_rst``. The
+``rst_n`` pin lies at the south-west corner and the output register at the
 east edge, 339 um apart. The first plan took ``rst_n`` behind the port
 register's six hold buffers and built the mask from a NAND2 and a NOR2; with
 placement parasitics it missed setup at SS by 173 ps, because the port's
 budget leaves about 500 ps for the whole crossing and the hold buffers and
-gates took 300 of them. The edit now takes ``rst_n`` at the port, ahead of
-those buffers, into one AND3 beside the pin, sends the mask across the die,
-and gates ``out_valid`` with an AND2 beside the register. ``repair_design``,
-with every other net marked dont_touch, buffered the mask with three
-repeaters, and every new cell is SLVT. The report of the edit
+gates took 300 of them. The second plan took ``rst_n`` at the port net itself
+into one AND3 beside the pin; the sign-off then failed its port check
+(``port_buffers: 1 ports meet logic with no buffer or pad between: rst_n``).
+The edit now takes ``rst_n`` behind the port's own buffer, ahead of the port
+register's hold buffers, into an AND3 beside that buffer, sends the mask
+across the die, and gates ``out_valid`` with an AND2 beside the register.
+``repair_design``, with every other net marked dont_touch, buffered the mask
+with three repeaters, and every new cell is SLVT. The report of the edit
 (``ddrs_eco1_edit.rpt``, placement parasitics, the flow's constraints)::
 
     added wire17458 BUFx6f_ASAP7_75t_SL at (35.856, 20.790), furthest load 96.7 um
@@ -70,11 +78,34 @@ repeaters, and every new cell is SLVT. The report of the edit
     added wire17456 BUFx6f_ASAP7_75t_SL at (155.196, 95.850), furthest load 102.1 um
     added eco1_tvalid_and AND2x2_ASAP7_75t_SL at (216.810, 136.350), furthest load 0.5 um
     added eco1_reset_gate AND3x2_ASAP7_75t_SL at (12.690, 1.890), furthest load 42.1 um
-    m_axis_tvalid register D, slow max: slack 239.8 ps from rst_n
-    m_axis_tvalid register D, fast min: slack 92.6 ps from rst_n
-    5 cells added, 9 nets to route: _110_ eco1_reset_mask eco1_tvalid_next net17454 net17455 net17456 out_valid rst_n u_control/u_frame_lock/_062_
+    m_axis_tvalid register D, slow max: slack 212.1 ps from rst_n
+    m_axis_tvalid register D, fast min: slack 104.9 ps from rst_n
+    5 cells added, 9 nets to route: _110_ eco1_reset_mask eco1_tvalid_next net17315 net17454 net17455 net17456 out_valid u_control/u_frame_lock/_062_
 
 The new path needs no hold buffer: the 339 um of wire and repeaters delay it
 by more than the capture clock's lead at FF. Legalization placed the new cells
 on sites that the fill had held, at most 4.1 um from where the script put
 them, and moved no other cell.
+
+The route
+---------
+
+``eco/route.tcl`` ran with 12 threads on the edited database. The first pass
+ended with the usual first-pass markers around the new wires on M3 to M5, the
+second with none, and there was no M1 or M2 marker::
+
+    [INFO DRT-0199]   Number of violations = 35.
+    Viol/Layer          M3     V3     M4     V4     M5
+    Short                4      0     15      0      1
+    [INFO DRT-0267] cpu time = 02:41:07, elapsed time = 00:14:48, memory = 31670.22 (MB), peak = 33918.95 (MB)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 02:33:37, elapsed time = 00:13:54, memory = 32583.18 (MB), peak = 35191.57 (MB)
+    Total wire length = 425648 um.
+
+    non-default rules at the layer spacing on M1 and M2 for the route: 340
+    routed clock wires put back as they were: 349
+    detailed route: 0 violations, antenna check: 0 violating nets
+
+The wire length grew by 478 um over R10's 425,170 um, about the length of the
+mask's path. Each pass visits every tile of the die, as a whole detailed route
+does, so a route of five cells takes 33 minutes and 35 GB.
