@@ -20,9 +20,9 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "ECO 1 adds the reset mask of m_axis_tvalid to the routed database of release 1.0; every start cell stays where it is"
 
 # ECO 1's plan: two gates and at most four repeaters on the 339 um from the
-# rst_n pin to the output register, no hold buffer; the four nets that gain or
-# lose a pin (rst_n, rst_n_q, the synthesis reset and out_valid) are the only
-# start nets routed again
+# rst_n buffer to the output register, no hold buffer. The routed nets are the
+# four start nets that gain or lose a pin (rst_n behind its buffer, rst_n_q,
+# the synthesis reset and out_valid) and one new net for each new cell.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -37,4 +37,4 @@ max = 6
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4
+max = 10
