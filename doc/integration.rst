@@ -7,13 +7,14 @@ below, all written from one build of this repository, and must provide the
 clocks, resets, port timing and power that the following sections state.
 
 Figures name the run that produced them. The views are those of release 1.1,
-which R11 made by ECO 1 on the final database of release 1.0. R10 is the build
-of release 1.0, one ``make signoff`` from a clean checkout. Release 1.1 differs
-from it by five cells and nine nets on the path from ``rst_n`` to the
-``m_axis_tvalid`` register, so figures of R10 that this path does not touch
-were not measured again. Figures marked R08 come from the build before R10,
-whose layout differs from R10's only in the power grid's M6 straps and the Vt
-of 2,288 cells, and were not measured again either.
+which R11 made by ECO 1 on the final database of release 1.0 (R10, one ``make
+signoff`` from a clean checkout). Release 1.1 differs from release 1.0 by five
+cells and nine nets on the path from ``rst_n`` to the ``m_axis_tvalid``
+register. R11 measured the Vt mix, the timing, the clock tree, power and IR
+drop again and found release 1.0's figures except where this document says
+otherwise, so figures that name R10 hold for both releases. Figures marked R08
+come from the build before R10, whose layout differs from R10's only in the
+power grid's M6 straps and the Vt of 2,288 cells, and were not measured again.
 
 Views
 -----

@@ -109,3 +109,71 @@ second with none, and there was no M1 or M2 marker::
 The wire length grew by 478 um over R10's 425,170 um, about the length of the
 mask's path. Each pass visits every tile of the die, as a whole detailed route
 does, so a route of five cells takes 33 minutes and 35 GB.
+
+Sign-off
+--------
+
+The release 1.0 part of ``make signoff`` ran on the build folder at commit
+53e62c6 and gave ``SIGNOFF PASS ddrs: 27 passed``; no input of release 1.0
+changed after it. Its two scan shift checks shared one work folder and broke
+each other's Verilator build (fixed in bc704b1); the shift of release 1.0's
+final netlist was run again alone and passed. ECO 1 was made again with the
+edit of a379468 and the route of bc704b1, and its part of ``make signoff``
+(abstract, views, constraints, target check, Vt mix, hand-off, clock report,
+scan shift, four-state simulation, sign-off run) ran at commit 577bcc2::
+
+    SIGNOFF PASS ddrs_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The first sign-off of ECO 1 failed two items that the later commits answer:
+``port_buffers`` (``rst_n`` met the AND3 with no buffer between) and the
+plan's bound on ``nets_rerouted``, first for the taper marks (317) and then
+because the bound of four had left out the five new nets (9).
+
+.. list-table:: Release 1.0 and release 1.1 (ECO 1), sign-off figures of R11
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup WNS, ``func`` SS (ps)
+     - +57.2 (``scan_out[8]``)
+     - +57.4 (``scan_out[8]``)
+   * - hold WNS, ``func`` and ``shift`` FF (ps)
+     - +1.7 (SRAM ``addr_in[4]`` path)
+     - +1.7 (the same path)
+   * - setup WNS, ``shift`` SS (ps)
+     - +5,557.2
+     - +5,557.4
+   * - hold WNS, ``func`` SS (ps)
+     - +28.1
+     - +28.1
+   * - logic cells, Vt mix (SLVT / LVT / RVT)
+     - 109,819: 30.8% / 7.0% / 62.2%
+     - 109,824: 30.8% / 7.0% / 62.2% (33,821 SLVT)
+   * - cell area, wire length
+     - 15,464 um2, 425,170 um
+     - 15,465 um2, 425,649 um
+   * - power, IR drop VDD / VSS
+     - 78.27 mW, 1.39% / 1.50%
+     - 78.27 mW, 1.39% / 1.50%
+   * - routing, DRC, LVS, antennas
+     - clean
+     - clean
+   * - frozen check against release 1.0
+     -
+     - cells added 5 (at most 6), moved 0, removed 0, resized 0; nets
+       rerouted 9 (at most 10); ports, pins, pin order, outline, clock tree
+       and placement unchanged
+
+The new path itself, read with the flow's extraction of the final database
+and the sign-off modes but without their derates: setup +256.2 ps at SS and
+hold +84.0 ps at FF in ``func`` (+86.3 ps in ``shift``). The worst paths of
+the block are those of release 1.0. Equivalence (``equiv`` against the
+synthesis of the patched RTL, 98,438 cells) and ``rtl`` against the patched
+RTL both passed, as did gate simulation of both netlists with the patched
+bench, mutants and coverage. The clock report of release 1.1 equals release
+1.0's (``clk`` skew 85.5 ps at SS and 43.3 ps at FF, ``axil_clk`` 27.8 and
+16.4 ps). The scan shift of the final netlist, the four-state simulation of
+the patched RTL, the target check (59 items) and the Vt-mix script passed.
+A whole ``make signoff`` from a clean checkout, which rebuilds release 1.0
+first, was not run for ECO 1.

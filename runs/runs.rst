@@ -140,3 +140,17 @@ uncertainty. Overflow and DRC are counted only once the design is routed.
        1.39%, VSS 1.50%
      - 15,464
      - closing build from a clean checkout
+   * - R11
+     - 37224c7 to 577bcc2
+     - 4
+     - ECO 1 on R10's final database (``make eco1``): an untouched route that
+       found the cause of the repair route's markers, the edit, a clean route
+       in two passes, the final steps, and the sign-off of both releases
+     - +57.4 (+57.2 in release 1.0)
+     - 0
+     - +1.7
+     - 0
+     - 0 (router, routing check, drc); 685 false markers on the untouched
+       route before the fix; ir: VDD 1.39%, VSS 1.50%
+     - 15,465
+     - ``r11_eco1.rst``
