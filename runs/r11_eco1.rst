@@ -177,3 +177,9 @@ bench, mutants and coverage. The clock report of release 1.1 equals release
 the patched RTL, the target check (59 items) and the Vt-mix script passed.
 A whole ``make signoff`` from a clean checkout, which rebuilds release 1.0
 first, was not run for ECO 1.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of 577bcc2 in
+54 minutes, with the sign-off run of ECO 1 on the machine for its first 25
+minutes: ``0 branches or checks failed``, including the new ECO 1 steps
+(``eco1-copy``, ``signoff-eco1-rtl`` with design, bench, coverage and mutants,
+``xcheck-eco1``).
