@@ -218,9 +218,10 @@ or run that covers it.
        and one at +39 ps give 59 ps against the 50 ps budget, and the routed
        skew of release 1.1 grew 8 ps over the tree stage's.
      - medium
-     - The window is 10 ps, a late branch loses a delay buffer that feeds its
-       gate alone, the tree stage aims at 40 ps at SS, and branches with port
-       registers are not padded.
+     - The window is 10 ps, a stage is counted as 26 ps at SS, a late branch
+       loses a delay buffer that feeds its gate alone, the tree stage aims at
+       40 ps at SS, and a branch whose registers drive output ports is padded
+       only as far as their setup slack at SS keeps 20 ps.
      - clock report of the trial at the tree stage and of the routed release
        2.0 build
    * - K5
@@ -252,6 +253,12 @@ or run that covers it.
        and of an AXI4-Lite reset sampled at f in the even phase, is not
        stated.
      - low
-     - Open: the interface does not yet give these outcomes, and the locked
-       testbench has no case for them.
-     - none yet
+     - The interface states them (sections Shadow set, commit and epoch and
+       Cycle rules): a core reset drops an armed epoch, no boundary decides
+       from the cycle that samples ``rst_n`` low until the relock, and a copy
+       decided before it still clears ``COMMIT`` and sets ``APPLIED`` before
+       the reset clears the active set; a boundary during an AXI4-Lite reset
+       copies nothing and consumes its epoch, and status set events during
+       it are lost.
+     - no test: the rules were read against ``ddrs_epoch`` and
+       ``ddrs_register_file``, and the locked testbench has no case for them

@@ -122,7 +122,8 @@ defined. Either reset can be asserted alone, in mid-traffic.
      - Keeps
      - Ports while asserted
    * - ``rst_n``
-     - datapath, frame lock, written-word count, active parameter set
+     - datapath, frame lock, written-word count, active parameter set, armed
+       epoch
      - shadow set, ``COMMIT``, ``ODD_DROP``, ``APPLIED``
      - ``s_axis_tvalid`` and ``epoch`` are ignored, ``m_axis_tvalid`` is low
        from the edge that samples ``rst_n`` low (release 1.1; in release 1.0
@@ -130,8 +131,9 @@ defined. Either reset can be asserted alone, in mid-traffic.
    * - ``axil_rst_n``
      - AXI4-Lite slave, shadow set, ``COMMIT``, ``ODD_DROP``, ``APPLIED``
      - datapath, which keeps running on its active set
-     - every ready and valid output is low from the edge after
-       ``axil_rst_n`` is sampled low
+     - every ready and valid output is low from the ``axil_clk`` edge after
+       the one that samples ``axil_rst_n`` low; a frame boundary copies
+       nothing, and status set events are lost
 
 After a core reset the frame counter locks to the first input valid. After an
 AXI4-Lite reset the slave answers the first request two cycles after it is

@@ -222,8 +222,12 @@ with SLVERR and has no effect; such a read returns zero.
      - 0
      - phase of subband k, unit 2^-32 cycle
 
-k runs from 0 to 7. Unused bits of ``DELAY_INT`` read as zero and ignore
-writes. ``LOCKED`` is set while the frame counter is locked. ``ODD_DROP`` is
+k runs from 0 to 7. Unused bits of every register read as zero and ignore
+writes, apart from the sign extension of ``RATE``. A write to ``STATUS`` is
+answered with OKAY, and ``LOCKED`` ignores it. ``LOCKED`` is set while the
+frame counter is locked: a read whose handshake is sampled at or after the
+edge that samples input slot 0 returns ``LOCKED`` as 1, and one sampled at or
+after the edge that samples ``rst_n`` low returns it as 0. ``ODD_DROP`` is
 set when a valid arrives between two input slots. ``APPLIED`` is set by every
 copy of the shadow set into the active set. Writing 1 to a W1C bit clears it;
 a set event in the same cycle as the clear wins.
@@ -250,8 +254,9 @@ Shadow set, commit and epoch
 4. An epoch and a shadow write in the same cycle: the shadow write is refused
    if ``COMMIT`` is set, and lands otherwise; in neither case can a copy take
    a half-written set, because a copy needs ``COMMIT``.
-5. An epoch during the core reset is ignored. An epoch during an AXI4-Lite
-   reset finds ``COMMIT`` clear and copies nothing.
+5. An epoch during the core reset is ignored, and a core reset also drops an
+   epoch that is armed and not yet decided. A boundary during an AXI4-Lite
+   reset copies nothing and consumes its epoch (section Cycle rules).
 
 Cycle rules
 -----------
@@ -292,8 +297,8 @@ a port register samples an input, and cycle e is the cycle after it.
      - An epoch sampled at edge e is decided at the first frame boundary in a
        cycle f > e. The frame boundary is the cycle ``frame_mark``, which lies
        3 cycles before the delay accumulator step of subband 0 of a frame, and
-       ACC_OFFSET = 33 cycles after the edge of slot 0 for frame 0. An epoch
-       sampled at edge f itself waits for the next boundary, f + 8.
+       29 cycles after the edge of slot 0 for frame 0. An epoch sampled at
+       edge f itself waits for the next boundary, f + 8.
    * - Copy
      - At boundary f the copy takes place if ``COMMIT`` has been set at an
        ``axil_clk`` edge at or before edge f, and the new set governs the frame
@@ -302,6 +307,11 @@ a port register samples an input, and cycle e is the cycle after it.
        A write of 1 to ``COMMIT`` landing at that edge loses to the clear.
        Shadow writes that land at or before that edge are refused; later ones
        are accepted.
+   * - Core reset around a boundary
+     - If ``rst_n`` is sampled low at edge r, no boundary decides from cycle r
+       until the relock. A copy decided at an earlier boundary f still clears
+       ``COMMIT`` and sets ``APPLIED`` at f + 2 or f + 3, and the reset then
+       clears the active set.
 
 .. list-table:: AXI4-Lite slave
    :header-rows: 1
@@ -322,13 +332,18 @@ a port register samples an input, and cycle e is the cycle after it.
        handshake is in the same cycle returns the old value and one a cycle
        earlier returns the new value.
    * - One at a time
-     - No ready is asserted while BVALID or RVALID is high, so one request never
-       gets two responses.
+     - No AWREADY or WREADY is asserted while BVALID is high, and no ARREADY
+       while RVALID is high, so one request never gets two responses.
    * - AXI4-Lite reset
      - If ``axil_rst_n`` is sampled low at edge e, the slave, the shadow set,
-       ``COMMIT``, ``ODD_DROP`` and ``APPLIED`` are cleared at edge e + 1, and
-       every ready and valid output is low from then until two cycles after a
-       request is presented after the reset.
+       ``COMMIT``, ``ODD_DROP`` and ``APPLIED`` are cleared at the next
+       ``axil_clk`` edge, e + 2, and every ready and valid output is low from
+       then until two cycles after a request is presented after the reset. A
+       boundary in a cycle from the ``axil_clk`` edge that samples
+       ``axil_rst_n`` low to the edge that samples it high again copies
+       nothing, and its epoch is consumed. Set events of ``ODD_DROP`` and
+       ``APPLIED`` at the ``axil_clk`` edges from the one that clears them to
+       the one that samples ``axil_rst_n`` high are lost.
 
 ``LOCKED`` follows the core reset. ``ODD_DROP`` and ``APPLIED`` are kept by a
 core reset and cleared by an AXI4-Lite reset.

@@ -3,7 +3,8 @@ def latency(taps):
     return 16 * taps + 104
 
 
-# cycles from the input slot 0 to the delay accumulator step of subband 0 of frame 0
+# cycles from the cycle in which input slot 0 is presented (before the edge that
+# samples it) to the delay accumulator step of subband 0 of frame 0
 ACC_OFFSET = 33
 
 # frame_mark leads that step, and apply follows frame_mark by one cycle

@@ -34,9 +34,11 @@ module ddrs_axil_slave (
   logic read_clk;
 
   // The valids are seen one cycle late, so a ready is raised for one cycle
-  // only after the valid was seen and while no response is pending. A
-  // compliant master still holds the valid then, and the transfer takes
-  // place in exactly that cycle. AWREADY and WREADY wait for both valids.
+  // only after the valid was seen and while its own channel's response is
+  // not pending: a write response holds back AWREADY and WREADY, a read
+  // response ARREADY. A compliant master still holds the valid then, and the
+  // transfer takes place in exactly that cycle. AWREADY and WREADY wait for
+  // both valids.
 
   // write channel
   always_ff @(posedge clk) begin
